@@ -94,7 +94,7 @@ A pair of 256x256 macros stands mirrored about a common channel that faces both 
 SRAM field
 ----------
 
-Macros are assigned to slots by the name of their generate block (``g_boys_table``, ``g_charge_buffer``, ``g_pair_table``, ``g_result_buffer``), in index order. North macros touch the top core edge and south macros the bottom core edge, so the space between a macro row and the spine is part of the control region. The two result buffers stack in one slot, 0.48 um apart, because their edge supply bars on M4 would otherwise be too close.
+Macros are assigned to slots by the name of their generate block (``g_boys_table``, ``g_charge_buffer``, ``g_pair_table``, ``g_result_buffer``), in index order. North macros touch the top core edge and south macros the bottom core edge, so the space between a macro row and the spine holds control logic. The two result buffers stack in one slot, 0.48 um apart, because their edge supply bars on M4 would otherwise be too close.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ The Boys tables share the north row next to the server, and the charge buffers a
 Placement regions
 -----------------
 
-Rows exist only in the spine, in the SRAM pair channels and beside the macro rows, because the row halo of 2.7 um by 1.08 um removes them from the tile channels and from between the macros. Taps are placed every 25 um, and row pieces shorter than 14 um are dropped. Three regions hold the units, found by their instance names.
+Rows exist only in the spine, in the SRAM pair channels and beside the macro rows, because the row halo of 2.7 um by 1.08 um removes them from the tile channels and from between the macros. Taps are placed every 25 um, and row pieces shorter than 14 um are dropped. Two regions hold the spine stages, found by their instance names.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +166,15 @@ Rows exist only in the spine, in the SRAM pair channels and beside the macro row
    * - ``spine_west``
      - the first 32.4 um of the spine east of the SRAM field
      - registers and clock gates of ``u_spine_west``
-   * - ``control``
-     - the whole west region
-     - every other cell, except the tile-id ties of each tile
 
-Only registers and clock gates of the two spine stages are held, so that the merge of the read-out buses can spread along the spine towards the tile columns. Buffers that repairs insert inside a region join it before each legalization, because the legalizer otherwise pushes them out of the region.
+Only registers and clock gates are held. Synthesis flattens the design, so a gate carries no unit name, and the inverter behind each register's inverted output (the kit's scan flop has only ``QN``) must stay free to sit beside its register. The control logic is not fenced. The placer gathers it between the SRAM pins, the west edge pins and the west spine stage, mostly in the west region and the first 80 um of the spine. Buffers that repairs insert inside a region join it before each legalization, because the legalizer otherwise pushes them out of the region.
+
+An earlier floorplan fenced every other cell into the west region. Each spine register's output inverter was then held there too, so every bus ran from the midpoint back to the west region and out again, and the fenced registers piled up against the fence's east edge with their logic spread into the spine. Both placements are recorded in the run records (``oei_top_place_2`` and ``oei_top_place_4``).
 
 Pins
 ----
 
-All ports except ``clk`` leave the west edge between the two macro rows, from 87.72 um to 180.60 um, so that they enter the control region directly. They are grouped by interface in the order of the data flow, from north to south, and each group takes a stretch of the edge in proportion to its pin count. Pins are placed on M4 at least two tracks apart, and on M6 where M4 runs out of room.
+All ports except ``clk`` leave the west edge between the two macro rows, from 87.72 um to 180.60 um, so that they enter the control logic directly. They are grouped by interface in the order of the data flow, from north to south, and each group takes a stretch of the edge in proportion to its pin count. Pins are placed on M4 at least two tracks apart, and on M6 where M4 runs out of room.
 
 .. list-table::
    :header-rows: 1

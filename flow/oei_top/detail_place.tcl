@@ -8,6 +8,12 @@ load_stage 5_repair
 join_regions
 detailed_placement
 optimize_mirroring
+
+# legalizing moves cells off the repaired paths, so the worst of them are repaired once more in place
+estimate_parasitics -placement
+repair_timing -setup -few_cells -setup_margin $place_setup_margin
+join_regions
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -151,9 +151,10 @@ tapcell -distance $tap_distance \
 # scan flops replace the plain ones before the regions take their members
 puts "scan swap: [scan_swap $scan_enable_port $scan_keep_plain] flops"
 
-# unit regions
-# only the registers and clock gates of the spine stages are held, so that the merge of the
-# read-out buses can spread along the spine
+# spine stage regions
+# only the stages' registers and clock gates are held. Synthesis flattens the design, so a gate's
+# name no longer tells its unit, and the inverter behind each scan flop's inverted output must
+# stay free to sit beside its register
 proc make_region {name boxes members} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -171,7 +172,6 @@ proc make_region {name boxes members} {
 
 set mid_members {}
 set west_members {}
-set control_members {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
@@ -186,8 +186,6 @@ foreach inst [$block getInsts] {
     if {$sequential} {
       lappend west_members $inst
     }
-  } elseif {![string match $tile_pattern $name]} {
-    lappend control_members $inst
   }
 }
 set array_middle [expr {($array_west + $array_east) / 2}]
@@ -196,6 +194,5 @@ make_region spine_mid [list [list \
   [expr {$array_middle + $mid_region_width / 2}] $spine_top]] $mid_members
 make_region spine_west [list [list \
   $array_west $spine_bottom [expr {$array_west + $west_region_width}] $spine_top]] $west_members
-make_region control [list [list 0 0 $array_west $die_height]] $control_members
 
 save_stage 1_floorplan

@@ -9,7 +9,7 @@ load_stage 3_grid
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # scan chains by location
 set stitched 0

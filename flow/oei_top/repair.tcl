@@ -11,6 +11,7 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 report_design_area
 
 save_stage 5_repair

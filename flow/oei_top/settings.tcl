@@ -84,6 +84,8 @@ set bump_origin {VDD {12.5 12.5} VSS {50.0 37.5}}
 
 # placement
 set place_density 0.6
+# legalizing took up to 130 ps from the repaired placement
+set place_setup_margin 40
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*}
 
 # clock tree
