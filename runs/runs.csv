@@ -16,4 +16,4 @@ oei_top_place_2,top,detail_place,-1202.7,,5.30,,,10210,100225,452bf90,"real netl
 oei_top_place_3,top,detail_place,-1502.5,,5.63,,,,,452bf90 with four midpoint copies (not committed),"midpoint registers copied per half row; worse, change taken back"
 oei_tile_signoff_1,tile,signoff,64.5,0,9.8,,0,6569,36982,b83fbc2,"signoff run signoff/oei_tile.toml --record: SIGNOFF PASS, 26 checks passed"
 oei_top_cts_2,top,final,-534.7,-38757.5,-53.0,0,0,6341,56747,uncommitted on b7bcdfa,"stand-in netlist; SLVT trunk of ten INVx13 stages without the wide rule, four west drivers and a 4 x 6 tap grid, a tap for each clock gate, pads counted at 1.2 times their estimate; flat clk latency 506.2 to 612.9 ps at SS (skew 106.6 ps; flops alone from 532 ps), 344.0 to 467.8 ps at FF (skew 123.8 ps); over the specification's 595 ps and 100 ps; hold 7.7 ps at SS"
-oei_top_place_4,top,detail_place,108.66,0,15.84,,,,48115,uncommitted on e9022b9,"real netlist (RTL of 3f62a93); control logic unfenced, only spine-stage registers held; setup repair with a 40 ps margin before and after legalizing; SLVT 13.3%"
+oei_top_place_4,top,detail_place,108.66,0,15.84,,,,48115,80b3f81,"real netlist (RTL of 3f62a93); control logic unfenced, only spine-stage registers held; setup repair with a 40 ps margin before and after legalizing; SLVT 13.3%"
