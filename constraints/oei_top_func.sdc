@@ -87,11 +87,19 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
 # asynchronous resets
-# rst_n clears its synchronizer asynchronously, so bound its wire to one core cycle after its budget
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n clears its synchronizer asynchronously, so bound its wire to one core cycle after its budget.
+# The budget counts from the mean clock arrival, which the bound must therefore include; with
+# several corners loaded the slow one's is taken
+if {[catch {mean_clock_arrival clk} core_arrival]} {
+  set core_arrival [mean_clock_arrival clk slow]
+}
+set_max_delay [expr {$core_arrival + 1111}] -ignore_clock_latency -from [get_ports rst_n]
 # the reset's release is synchronized, so its hold is not timed
 set_false_path -hold -from [get_ports rst_n]
-# apb_rst_n clears its synchronizer asynchronously, bounded to one apb_clk cycle
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+# apb_rst_n clears its synchronizer asynchronously, bounded to one apb_clk cycle from its budget
+if {[catch {mean_clock_arrival apb_clk} apb_arrival]} {
+  set apb_arrival [mean_clock_arrival apb_clk slow]
+}
+set_max_delay [expr {$apb_arrival + 10000}] -ignore_clock_latency -from [get_ports apb_rst_n]
 # the reset's release is synchronized, so its hold is not timed
 set_false_path -hold -from [get_ports apb_rst_n]

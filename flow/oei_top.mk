@@ -4,6 +4,7 @@ TOP_TILE_LEF ?= $(TILE_VIEWS)/oei_tile.lef
 TOP_TILE_LIB ?= $(wildcard $(TILE_VIEWS)/oei_tile_slow.lib)
 TOP_PNR_NETLIST ?= $(TOP_NETLIST)
 TOP_SDC := constraints/oei_top_func.sdc
+TOP_SHIFT_SDC := constraints/oei_top_shift.sdc
 OPENROAD ?= openroad
 
 TOP_TILE_GDS ?= $(TILE_DIR)/final.gds
@@ -12,7 +13,7 @@ TOP_TILE_SPEF = $(TILE_VIEWS)/oei_tile_$(1).spef
 
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7_cts 8_global_route 9_detail_route
 TOP_ODB = $(TOP_DIR)/$(1).odb
-TOP_FLOW_INPUTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC)
+TOP_FLOW_INPUTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 .PHONY: top-floorplan top-grid top-ir top-place top-cts top-global-route top-route top-final top-gds \
 	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top
@@ -44,6 +45,7 @@ $(TOP_DIR)/%: private THREADS := $(TOP_THREADS)
 $(TOP_DIR)/%: export OEI_TOP_DIR = $(TOP_DIR)
 $(TOP_DIR)/%: export OEI_TOP_NETLIST = $(TOP_PNR_NETLIST)
 $(TOP_DIR)/%: export OEI_TOP_SDC = $(TOP_SDC)
+$(TOP_DIR)/%: export OEI_TOP_SHIFT_SDC = $(TOP_SHIFT_SDC)
 $(TOP_DIR)/%: export OEI_TILE_LEF = $(TOP_TILE_LEF)
 $(TOP_DIR)/%: export OEI_TILE_LIB = $(TOP_TILE_LIB)
 

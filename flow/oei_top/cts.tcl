@@ -315,6 +315,9 @@ foreach tap [lsort [dict keys $tap_sinks]] {
 puts "clock pads: $pads"
 set_dont_touch [get_cells {clk_trunk_* clk_west_* clk_tap_* clk_pad_*}]
 
+# the tree's skew between the spine stages, the tiles and the ports is first seen here
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/stage.tcl
 set_thread_count $::env(THREADS)
+set hold_corners 1
 source $flow_dir/libraries.tcl
 load_stage 7_cts 1
 
@@ -13,6 +14,16 @@ foreach {layer adjustment} $route_adjustments {
 
 # without -allow_congestion a route that ends with overflow is refused
 global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbose
+
+# repair on routed estimates. No design repair here: over the tiles it buffers some 36,000 nets
+# for sharper edges, which no limit asks for, and the routes then overflow
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+global_route -end_incremental
 
 # antennas before any detailed wire exists, so each diode routes with its net
 repair_antennas -ratio_margin $antenna_margin

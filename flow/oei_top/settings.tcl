@@ -111,6 +111,8 @@ set clock_pad_share 0.8
 set clock_sink_slew 30.0
 set clock_max_skew 60.0
 set hold_margin 0.0
+set cts_setup_margin 20
+set route_setup_margin 10
 
 # routing
 set min_route_layer M2

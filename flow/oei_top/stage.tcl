@@ -10,11 +10,35 @@ proc load_stage {stage {clock_tree_built 0}} {
   global build_dir platform_dir
   read_db $build_dir/$stage.odb
   set ::clock_tree_built $clock_tree_built
-  read_sdc $::env(OEI_TOP_SDC)
+  read_constraints
+  source $platform_dir/setRC.tcl
   if {$clock_tree_built} {
+    # the reset bounds take the mean clock arrival when the constraints are read, so they are read
+    # again once the tree has wires
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    read_constraints
     set_propagated_clock [all_clocks]
   }
-  source $platform_dir/setRC.tcl
+}
+
+# with both corners loaded, shift mode is timed beside func so that scan paths get hold repair
+proc read_constraints {} {
+  global lib_dir
+  if {![info exists ::corner_tags]} {
+    read_sdc $::env(OEI_TOP_SDC)
+    return
+  }
+  read_sdc -mode func $::env(OEI_TOP_SDC)
+  read_sdc -mode shift $::env(OEI_TOP_SHIFT_SDC)
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  dict for {corner tag} $::corner_tags {
+    if {"shift_$corner" ni $scenes} {
+      set tile_lib [string map [list _slow.lib _$corner.lib] $::env(OEI_TILE_LIB)]
+      define_scene shift_$corner -mode shift -liberty [corner_liberty_files $lib_dir $tag $tile_lib]
+    }
+  }
+  set_mode func
 }
 
 proc save_stage {stage} {
