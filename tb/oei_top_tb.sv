@@ -995,9 +995,11 @@ module oei_top_tb;
   task automatic reset_during_start(input int kind, input int delay, input int tag);
     logic [31:0] status;
     int taken;
+    // an APB reset of an earlier step cleared every register, so the whole descriptor is written again
     apb_write(A_JOB, field(J_STALE, F_JOB));
     apb_write(A_COUNT, field(J_STALE, F_COUNT));
     apb_write(A_TAG, 32'(tag));
+    apb_write(A_WINDOW, field(J_STALE, F_WINDOW));
     apb_write(A_CTRL, 32'h1);
     repeat (delay) @(posedge clk);
     #0.2;
