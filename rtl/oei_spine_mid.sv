@@ -105,12 +105,6 @@ module oei_spine_mid
 
   assign any_red_valid = tile_red_valid != '0;
 
-  always_ff @(posedge clk) begin
-    if (west_rst_n) begin
-      assert ($onehot0(tile_red_valid));
-    end
-  end
-
   oei_icg u_red_gate (
     .clk    (clk),
     .en     (any_red_valid | ~west_rst_n),

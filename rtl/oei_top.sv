@@ -465,6 +465,14 @@ module oei_top
     end
   end
 
+  // the merge at the midpoint assumes one read-out at a time. The synchronizer clears at once, so
+  // the check also rests before the first reset has acted
+  always_ff @(posedge clk) begin
+    if (!core_reset && core_rst_sync_n) begin
+      assert ($onehot0(tile_red_valid));
+    end
+  end
+
   // spine
   oei_spine_west u_spine_west (
     .clk             (clk),
