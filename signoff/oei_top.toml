@@ -1,4 +1,4 @@
-include = "signoff/oei_top.limits.toml"
+include = ["signoff/oei_top.limits.toml", "signoff/oei_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
