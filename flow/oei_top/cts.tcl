@@ -7,8 +7,6 @@ load_stage 6_detail_place
 
 set_dont_use $dont_use_cells
 
-# the trunk gets no wide rule, because the router tapers every segment of it to the default width
-# and the global-route estimate would then read the trunk 20 to 70 ps early
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_trunk_layers
 
 # the platform prices clock wires at 51 ohm/um, the tree's own layers have far less
@@ -71,16 +69,43 @@ while {$k < $stages} {
 }
 puts "clock trunk: $k stages from x [lindex $trunk 0] to [lindex $trunk end] um"
 
+# each stage inverts, so the nets of even stages carry the inverted clock
+set inverted {}
+for {set k 0} {$k < [llength $trunk]} {incr k} {
+  dict set inverted clk_trunk_net_$k [expr {$k % 2 == 0}]
+}
+
+# a wide trunk must take a width that M6 and M7 list (0.032, 0.16, 0.288 um and up).
+# a rule of twice the default width, which they do not list, was routed at the default width
+# the port's own short net keeps the default width: a wide wire into the M7 pin at the corner
+# broke the rule that M7 shapes be plain rectangles
+create_ndr -name clock_trunk_wide -width [list M6:M7 $clock_trunk_width] -spacing [list M6:M7 $clock_trunk_spacing]
+foreach net [dict keys $inverted] {
+  assign_ndr -ndr clock_trunk_wide -net $net
+}
+
+# a driver hangs on the stage east of it, so that no branch runs back east along the trunk
+proc feed_net {x} {
+  global trunk
+  set feed 0
+  while {$feed + 1 < [llength $trunk] && [lindex $trunk [expr {$feed + 1}]] >= $x} {
+    incr feed
+  }
+  return clk_trunk_net_$feed
+}
+
 # one driver for each column of west taps, so that the last stage drives a few short loads
 # instead of every west tap. the drivers invert like a trunk stage
 set die_height [um [$die yMax]]
 lassign $clock_west_taps west_columns west_rows
-set last_trunk_net clk_trunk_net_[expr {[llength $trunk] - 1}]
 for {set i 0} {$i < $west_columns} {incr i} {
-  place_new clk_west_$i $clock_trunk_cell [expr {$array_west * ($i + 0.5) / $west_columns}] $trunk_y
-  connect_pin $last_trunk_net clk_west_$i/A
+  set x [expr {$array_west * ($i + 0.5) / $west_columns}]
+  set net [feed_net $x]
+  place_new clk_west_$i $clock_trunk_cell $x $trunk_y
+  connect_pin $net clk_west_$i/A
   make_net clk_west_net_$i
   connect_pin clk_west_net_$i clk_west_$i/Y
+  dict set inverted clk_west_net_$i [expr {![dict get $inverted $net]}]
 }
 
 # one tap for each tile column, one for the midpoint stage and a grid of taps over the west region
@@ -99,7 +124,7 @@ foreach {x0 x1} $columns {
   incr column
 }
 
-# every register and tile moves to the tap of its place, srams wait for the tree
+# every register and tile moves to the tap of its place
 set tap_sinks {}
 set sram_clocks {}
 set gate_clocks {}
@@ -109,9 +134,13 @@ foreach iterm $sinks {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set master [[$inst getMaster] getName]
+  # an sram gets a tap of its own beside its clock pin, because its pin is far from any register tap
+  # (130 um from the spine on the north macros) and a long run there breaks the clock slew limit
   if {[string match fakeram* $master]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set side [expr {[um $pin_x] > $x ? 1 : -1}]
+    dict lappend tap_sinks sram[llength $sram_clocks] [list $iterm [expr {[um $pin_x] + $side * $clock_sram_offset}] [um $pin_y]]
     lappend sram_clocks $iterm
-    $iterm disconnect
     continue
   }
   # a clock gate gets a tap of its own, so that its gated registers are balanced with the rest
@@ -145,7 +174,9 @@ foreach iterm $sinks {
 # taps stand on the trunk, except in the west region, where each stands amid its own sinks
 set tap_nets {}
 dict for {tap entries} $tap_sinks {
-  if {[string match west* $tap] || [string match gate* $tap]} {
+  if {[string match sram* $tap]} {
+    lassign [lindex $entries 0] iterm x y
+  } elseif {[string match west* $tap] || [string match gate* $tap]} {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 2}]] / [llength $entries]}]
   } elseif {$tap eq "mid"} {
@@ -156,23 +187,16 @@ dict for {tap entries} $tap_sinks {
     set x [expr {([lindex $segments [expr {$index + 1}]] + [lindex $segments [expr {$index + 2}]]) / 2}]
     set y $trunk_y
   }
-  # taps in the west region hang on the driver of their column. a clock gate there hangs on the
-  # last stage itself, because its own gate and tree come on top of the tap's
-  set feed 0
-  while {$feed + 1 < [llength $trunk] && [lindex $trunk [expr {$feed + 1}]] >= $x} {
-    incr feed
-  }
-  set feed_net clk_trunk_net_$feed
-  if {[string match gate* $tap]} {
-    if {$x < $array_west} {
-      set feed [expr {[llength $trunk] - 1}]
-      set feed_net clk_trunk_net_$feed
-    }
-  } elseif {$x < $array_west} {
-    set feed [llength $trunk]
+  # taps in the west region hang on the driver of their column. a clock gate hangs on the trunk
+  # itself, because its own gate and tree come on top of the tap's
+  set feed_net [feed_net $x]
+  if {$x < $array_west && ![string match gate* $tap]} {
     set feed_net clk_west_net_[expr {min(int($x * $west_columns / $array_west), $west_columns - 1)}]
   }
-  set tap_cell [expr {$feed % 2 == 0 ? $clock_tap_inverter : $clock_tap_buffer}]
+  set tap_cell [expr {[dict get $inverted $feed_net] ? $clock_tap_inverter : $clock_tap_buffer}]
+  if {[string match sram* $tap]} {
+    set tap_cell [expr {[dict get $inverted $feed_net] ? $clock_sram_inverter : $clock_sram_buffer}]
+  }
   place_new clk_tap_$tap $tap_cell $x $y
   connect_pin $feed_net clk_tap_$tap/A
   make_net clk_tap_net_$tap
@@ -192,47 +216,22 @@ dict for {tap entries} $tap_sinks {
 
 # nets behind clock gates get trees only when listed
 set gated_nets {}
+# the netlist's gates (ICGx1, LVT) are too weak to drive their trees, which then grow a level deeper.
+# each is swapped for a stronger SLVT gate of the same function
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
 join_regions
 detailed_placement
-# a tile tap drives its two tiles' pins directly, and a gate tap its one clock gate
-clock_tree_synthesis -clk_nets [concat [lsearch -all -inline -not -regexp $tap_nets {clk_tap_net_(tile|gate)}] $gated_nets [[[$block findBTerm apb_clk] getNet] getName]] -buf_list $clock_buffers -max_skew $clock_max_skew
+# a tile tap drives its two tiles' pins directly, a gate tap its one clock gate and an sram tap its macro
+clock_tree_synthesis -clk_nets [concat [lsearch -all -inline -not -regexp $tap_nets {clk_tap_net_(tile|gate|sram)}] $gated_nets [[[$block findBTerm apb_clk] getNet] getName]] -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 join_regions
-
-# srams stay off the tree builder's macro cluster, whose one buffer would span the whole field.
-# each hangs one level above the nearest leaf, so that it is clocked a buffer early and meets
-# its 50 ps hold without delay cells
-proc nearest_inst {pattern x y {exclude ""}} {
-  set nearest ""
-  set best 1e30
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]] || [string match $exclude [$inst getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
-    }
-  }
-  if {$nearest eq ""} {
-    error "no cell matches $pattern"
-  }
-  return $nearest
-}
-
-foreach iterm $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
-  set leaf [nearest_inst clkbuf_leaf_*_clk_tap_net_* $x $y]
-  $iterm connect [[$leaf findITerm A] getNet]
-}
 
 # port budgets count from the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
@@ -254,8 +253,12 @@ proc tap_latency {pins} {
   expr {$sum / [llength $pins]}
 }
 
-# taps are judged by their registers and tiles, the srams being early on purpose
+# taps are judged by their registers and tiles. an sram tap is judged by its pin and aims
+# ahead of the latest tap by the sram lead, so that the macro meets its hold without delay cells
 dict for {tap pins} $tap_sinks {
+  if {[string match sram* $tap]} {
+    continue
+  }
   set leaves {}
   foreach pin [clock_leaves clk_tap_net_$tap] {
     if {![string match fakeram* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
@@ -285,16 +288,21 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
       set gained [expr {$gained + $latency($tap) - $before}]
       incr added $padded($tap)
     }
-    set latest [expr {max($latest, $latency($tap))}]
+    if {![string match sram* $tap]} {
+      set latest [expr {max($latest, $latency($tap))}]
+    }
   }
   if {$added > 0} {
     set pad_delay [expr {max($clock_pad_margin * $gained / $added, 5.0)}]
   }
   set any 0
   dict for {tap pins} $tap_sinks {
-    set padded($tap) [expr {int($clock_pad_share * ($latest - $latency($tap)) / $pad_delay)}]
+    set target [expr {[string match sram* $tap] ? $latest - $clock_sram_lead : $latest}]
+    set padded($tap) [expr {max(0, int($clock_pad_share * ($target - $latency($tap)) / $pad_delay))}]
+    # pads stand beside their tap, so that each drives only the tap
+    lassign [[$block findInst clk_tap_$tap] getLocation] tap_x tap_y
     for {set i 0} {$i < $padded($tap)} {incr i} {
-      insert_buffer -buffer_cell $clock_pad_buffer -load_pins clk_tap_$tap/A \
+      insert_buffer -buffer_cell $clock_pad_buffer -load_pins clk_tap_$tap/A -location [list [um $tap_x] [um $tap_y]] \
         -buffer_name clk_pad_$tap -net_name clk_pad_net_$tap
     }
     incr pads $padded($tap)

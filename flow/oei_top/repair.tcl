@@ -10,7 +10,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# test_mode and scan_en are held by case analysis, and their nets to the tiles still need buffers
+repair_design -case_ports
 repair_timing -setup -setup_margin $place_setup_margin
 report_design_area
 

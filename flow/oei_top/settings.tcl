@@ -93,23 +93,32 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASA
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 # an inverter stage is half a buffer's delay, and taps on odd segments invert back.
-# a trunk stage is mostly the wire's resistance into the next input, so a mid-size inverter at
-# short steps beats CKINVDCx20 (61 ps off the latest tap)
+# on a default-width trunk a stage is mostly the wire's resistance into the next input, so a
+# mid-size inverter at short steps beat CKINVDCx20 (61 ps off the latest tap). the wide trunk
+# rule below has not been tried with a larger cell at a longer step
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_trunk_step 120.0
 set clock_trunk_inset 4.0
+# wires wider than 0.032 um keep 0.072 um apart
+set clock_trunk_width 0.16
+set clock_trunk_spacing 0.072
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_inverter INVx13_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_west_taps {4 6}
+set clock_sram_inverter INVx8_ASAP7_75t_SL
+set clock_sram_buffer BUFx8_ASAP7_75t_SL
+set clock_sram_offset 4.0
+set clock_sram_lead 40.0
 set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25.0
 # pads are counted 20% slower than estimated, because extraction reads long chains of them slower
 set clock_pad_margin 1.2
 set clock_pad_rounds 8
-set clock_pad_share 0.8
+set clock_pad_share 0.6
 set clock_sink_slew 30.0
 set clock_max_skew 60.0
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
 set cts_setup_margin 20
 set route_setup_margin 10
