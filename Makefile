@@ -14,7 +14,7 @@ TILE_NETLIST := $(SYNTH_DIR)/oei_tile/oei_tile.v
 TOP_NETLIST := $(SYNTH_DIR)/oei_top/oei_top.v
 TILE_PLACED_DEF := $(TILE_DIR)/placed.def
 
-# the top's RTL is unfinished, so a clock it misses at synthesis is only reported
+# the top meets its clock only with the layout's repairs, so a miss at synthesis is only reported
 TOP_SYNTH_TIMING ?= report
 
 
@@ -59,8 +59,8 @@ check-floorplan-test:
 	python3 scripts/check_floorplan.py --self-test
 
 signoff-function:
-	signoff run signoff/oei_tile.toml --only lock,design,bench,mutants --out build/signoff/oei_tile_function
-	signoff run signoff/oei_top.toml --only lock,design,bench,mutants --out build/signoff/oei_top_function
+	signoff run signoff/oei_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_tile_function
+	signoff run signoff/oei_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_top_function
 
 signoff-early-tile: $(TILE_DIR)/3_global_place.odb
 	signoff run signoff/oei_tile.toml --early $(TILE_DIR)/3_global_place.def

@@ -1,5 +1,5 @@
 TOP_FLOW := flow/oei_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_TILE_LEF ?= $(TILE_VIEWS)/oei_tile.lef
 TOP_TILE_LIB ?= $(wildcard $(TILE_VIEWS)/oei_tile_slow.lib)
 TOP_PNR_NETLIST ?= $(TOP_NETLIST)

@@ -20,7 +20,7 @@ global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbos
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 join_regions
 detailed_placement
 global_route -end_incremental
