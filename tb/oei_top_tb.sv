@@ -2,7 +2,7 @@ module oei_top_tb;
 
   // case files
   localparam int JOB_FIELDS = 32;
-  localparam int MAX_JOBS = 32;
+  localparam int MAX_JOBS = 48;
   localparam int MAX_WORDS = 4096;
   localparam int MAX_RESULTS = 2048;
   localparam int BOYS_WORDS = 768;
@@ -56,7 +56,13 @@ module oei_top_tb;
   localparam int J_STALE = 26;
   localparam int J_WRAPPED = 27;
   localparam int J_OVF_OUT_B = 28;
-  localparam int NUM_CASE_JOBS = 29;
+  localparam int J_KIN_DD = 29;
+  localparam int J_MP_DD_X = 30;
+  localparam int J_MP_DD_YY = 31;
+  localparam int J_OV_INF = 32;
+  localparam int J_OV_FLUSH = 33;
+  localparam int J_NA_NAN = 34;
+  localparam int NUM_CASE_JOBS = 35;
 
   // registers
   localparam logic [11:0] A_ID = 12'h000;
@@ -107,6 +113,7 @@ module oei_top_tb;
   logic apb_pslverr;
   logic apb_irq;
 
+  logic test_mode = 1'b0;
   logic [23:0] scan_out;
 
   oei_top dut (
@@ -133,7 +140,7 @@ module oei_top_tb;
     .apb_pslverr(apb_pslverr),
     .apb_irq    (apb_irq),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (24'd0),
     .scan_out   (scan_out)
   );
@@ -612,7 +619,9 @@ module oei_top_tb;
   task automatic run_operators();
     send_boys();
     enable_irq();
-    for (int job = J_OV_SS; job <= J_NA_DP; job++) run_job(job);
+    for (int job = J_OV_SS; job <= J_MP_DD_YY; job++) begin
+      if (job <= J_NA_DP || job >= J_KIN_DD) run_job(job);
+    end
   endtask
 
   task automatic run_boys();
@@ -622,23 +631,18 @@ module oei_top_tb;
   endtask
 
   task automatic run_sparse();
+    int jobs [5] = '{J_DENSE_OV, J_SPARSE_OV, J_DENSE_NA, J_SPARSE_NA, J_NA_250};
     send_boys();
     enable_irq();
-    run_job(J_DENSE_OV);
-    run_job(J_SPARSE_OV);
-    run_job(J_DENSE_NA);
-    run_job(J_SPARSE_NA);
-    run_job(J_NA_250);
+    foreach (jobs[i]) run_job(jobs[i]);
   endtask
 
+  // the last three give sums past the FP64 range and below it, and a charge at a NaN position
   task automatic run_overflow();
+    int jobs [8] = '{J_WRAP_A, J_WRAP_B, J_OVF_OUT, J_OVF_OUT_B, J_ALT_SIGN, J_OV_INF, J_OV_FLUSH, J_NA_NAN};
     send_boys();
     enable_irq();
-    run_job(J_WRAP_A);
-    run_job(J_WRAP_B);
-    run_job(J_OVF_OUT);
-    run_job(J_OVF_OUT_B);
-    run_job(J_ALT_SIGN);
+    foreach (jobs[i]) run_job(jobs[i]);
   endtask
 
   task automatic run_flow();
@@ -921,6 +925,27 @@ module oei_top_tb;
     send_boys();
     finish_job(J_NA_SS, 200000);
     wait_results_drained(200000);
+
+    // both resets in test mode, which bypasses the synchronizers, then a job in functional mode
+    // 64 clk cycles also hold apb_rst_n for 4 apb_clk cycles, and 3 apb_clk edges outlast 3 clk edges
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (64) @(posedge clk);
+    #0.05;
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #0.05;
+    test_mode = 1'b0;
+    irq_enabled = 1'b0;
+    repeat (8) @(posedge apb_clk);
+    wait_not_busy(60);
+    expect_status(32'd0);
+    enable_irq();
+    run_job(J_OV_SS);
   endtask
 
   task automatic run_apb_reset();
@@ -1040,6 +1065,9 @@ module oei_top_tb;
     fail($sformatf("watchdog after %0d us", watchdog_us));
   end
 
+  // case files, in a process of their own and first used after the reset
+  // the coverage build splits long processes, and with this loop in the main one a split fell inside a fork
+  // and the build failed to compile
   initial begin
     $readmemh("tests/cases/oei_top_boys.hex", boys_words);
     $readmemh("tests/cases/oei_top_words.hex", load_words);
@@ -1048,7 +1076,9 @@ module oei_top_tb;
     for (int job = 0; job < NUM_CASE_JOBS; job++) begin
       if (field(job, F_KEY) !== (32'hCA5E_0000 | 32'(job))) fail($sformatf("case file has no job %0d", job));
     end
+  end
 
+  initial begin
     // both resets from the start state, asserted as a falling edge so that the synchronizers clear at once
     rst_n = 1'b1;
     apb_rst_n = 1'b1;

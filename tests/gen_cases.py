@@ -53,6 +53,7 @@ class Job:
     def __init__(self, name, op, la, lb, pairs, charges=(), moment=(0, 0, 0), origin=(0.0, 0.0, 0.0),
                  window=-100, pair_buf=0, charge_buf=0, pair_tag=0, charge_tag=0, pair_addr=0, pad=0,
                  overflow=False):
+        # a pair is either (alpha, A, beta, B, ca, cb) or the sixteen host values themselves
         self.name = name
         self.op = op
         self.la = la
@@ -72,8 +73,11 @@ class Job:
 
     def pair_table(self):
         words = []
-        for alpha, A, beta, B, ca, cb in self.pairs:
-            words += oei_model.pair_words(self.op, self.la, self.lb, alpha, A, beta, B, ca, cb)
+        for pair in self.pairs:
+            if len(pair) == 16:
+                words += [oei_model.pack([float(v) for v in pair[4 * k:4 * k + 4]]) for k in range(4)]
+            else:
+                words += oei_model.pair_words(self.op, self.la, self.lb, *pair)
         return words
 
     def charge_buffer(self):
@@ -183,7 +187,37 @@ def build_jobs(rng, boys):
     overflow = next(j for j in jobs if j.name == "ovf_out")
     jobs.append(Job("ovf_out_b", NUCLEAR, 1, 0, overflow.pairs, overflow.charges[::-1], window=overflow.window,
                     charge_buf=1, pair_tag=0x4C, charge_tag=0x6C, overflow=True))
+
+    # every direction program of the pair operators: kinetic (d|d), and (d|d) moments of order 1 and 2
+    jobs.append(Job("kin_dd", KINETIC, 2, 2, pairs(1), pair_tag=0x4D))
+    jobs.append(Job("mp_dd_x", MULTIPOLE, 2, 2, pairs(1), moment=(1, 0, 0), origin=(0.4, -0.2, 0.3),
+                    pair_buf=1, pair_tag=0x4E))
+    jobs.append(Job("mp_dd_yy", MULTIPOLE, 2, 2, pairs(1), moment=(0, 2, 0), origin=(-0.6, 0.5, 0.2),
+                    pair_tag=0x4F))
+
+    jobs += rounding_jobs()
+    nan_charges = charges(3)
+    nan_charges[1] = (math.nan,) + nan_charges[1][1:]
+    jobs.append(Job("na_nan", NUCLEAR, 0, 0, pairs(1), nan_charges, pair_buf=1, charge_buf=1,
+                    pair_tag=0x52, charge_tag=0x6E, overflow=True))
     return jobs
+
+
+def host_values(pb, prefactor):
+    """Host values of a pair at P = A = B = 0 with p = 2, except PB and K, which (s|p) overlap reads alone."""
+    return [0.0, 0.0, 0.0, 2.0, 0.0, 0.0, 0.0, 0.25, *pb, prefactor, 0.0, 0.0, 0.0, 0.0]
+
+
+def rounding_jobs():
+    """Two (s|p) overlap jobs of two pairs each, whose element sums reach the edges of FP64 rounding."""
+    big = 1.5 * 2.0 ** 1023
+    wide = Job("ov_inf", OVERLAP, 0, 1, [host_values((1.0, 0.0, 1.0), big), host_values((1.0, 0.0, -0.5), big)],
+               window=1000, pair_tag=0x50)
+    tiny = 2.0 ** -1000
+    narrow = Job("ov_flush", OVERLAP, 0, 1,
+                 [host_values((1.0 + 2.0 ** -40, 1.0, 0.5), -tiny), host_values((1.0, 0.5, 0.25), tiny)],
+                 window=-1100, pair_buf=1, pair_tag=0x51)
+    return [wide, narrow]
 
 
 def wrap_jobs(rng, boys):
@@ -269,7 +303,7 @@ def write_top(rng, verbose):
         if verbose:
             print(f"{index:2d} {job.name:10s} results {count:2d} overflow {int(outcome['overflow'])} "
                   f"uops {outcome['uops']} model cycles {outcome['cycles']}")
-    if len(jobs) > 32 or len(words) > 4096 or len(results) > 2048:
+    if len(jobs) > 48 or len(words) > 4096 or len(results) > 2048:
         raise SystemExit("case files exceed the bench's arrays")
     flat_boys = [boys[k][g] for k in range(3) for g in range(256)]
     write_hex("oei_top_boys.hex", flat_boys, 64)
@@ -279,6 +313,10 @@ def write_top(rng, verbose):
     for first, second in (("wrap_a", "wrap_b"), ("ovf_out", "ovf_out_b")):
         if outcomes[first] != outcomes[second]:
             raise SystemExit(f"{first} and {second} hold the same charges in another order but differ")
+    edges = {"ov_inf": [fp64.PINF, 0], "ov_flush": [fp64.SIGN]}
+    for name, expected in edges.items():
+        if outcomes[name][0][:len(expected)] != expected:
+            raise SystemExit(f"{name}: the model gives {[hex(r) for r in outcomes[name][0]]}")
 
 
 
