@@ -39,7 +39,7 @@ First review
      - ASAP7's scan flops have no reset. When ``rst_n`` falls mid-cycle, ``load_ready`` stays high to the next edge and the router retires a beat that the load unit drops. Gated registers may see no clock edge during reset.
      - high
      - Synchronous reset behind a synchronizer, reset forcing clock-gate enables on, ports gated with the domain's registered reset, a minimum reset length, and a discard of load beats up to the next ``load_first`` (R2-4, R2-5).
-     - ``test=core_reset``, ``test=apb_reset``, ``test=resets`` (listed as failing in signoff/pending), and the four-state check after reset (``tb/oei_xprop_tb.sv``), which passes
+     - ``test=core_reset``, ``test=apb_reset``, ``test=resets``, and the four-state check after reset (``tb/oei_xprop_tb.sv``), all passing
    * - DR-6
      - A tile of 32,000 or 33,000 cells makes 15 the nearest tile count, which breaks the two rows, the per-row scan chains and the spine taps.
      - medium
@@ -49,17 +49,17 @@ First review
      - With every tile input registered and every register in a chain, the register holding ``scan_en`` shifts on the first edge and can drop the tile out of shift.
      - medium
      - ``clk``, ``scan_en`` and ``test_mode`` drive the tile's logic unregistered and are timed in ``shift`` only.
-     - the scan shift simulation through every chain at the top level (``scripts/scan_shift``, run on the stand-in top only so far)
+     - the scan shift simulation through every chain at the top level (``scripts/scan_shift``): all 24 chains shift on the routed netlists of both levels (run ``oei_top_final_3``)
    * - DR-8
      - From the southeast clock entry to the west end is about 920 um of trunk. At about 0.39 ps/um the west sinks see 510 to 535 ps, not the 420 ps first given to the top, and a tree built with the platform's clock-wire estimate exceeds 595 ps on the trunk alone.
      - high
      - One target latency of about 520 ps for every flop, the tile's own insertion at most 170 ps, a trunk on M6 and M7 with strong buffers about every 150 um, built with that layer's RC.
-     - the flat-timing report of insertion delay and skew at every tile and at the top's flops (``scripts/flat_timing.tcl``); still missed on the stand-in layout, 591 to 755 ps
+     - the flat-timing report of insertion delay and skew at every tile and at the top's flops (``scripts/flat_timing.tcl``): 454.0 to 538.8 ps and 84.8 ps of skew at SS over every flop of both levels (run ``oei_top_final_3``)
    * - DR-9
      - With the spine taking what the 4:1 ratio leaves, 14 tiles give a 24 um spine and 12 tiles about 2 um, against about 1,000 wires that cross it.
      - medium
      - The spine height is set from its wire count, at least 45 um, the die follows from the ratio, and the tile's aspect is chosen so that the west region holds the SRAMs and control.
-     - the floorplan derivation (Floorplan) and global routing of the top; the real netlist still overflows where the control region meets the spine (runs/oei_top_place_2.rst)
+     - the floorplan derivation (Floorplan) and global routing of the top, which routes the real netlist with no overflow once the control logic is no longer fenced into the west region (runs/oei_top_place_4.rst)
    * - DR-10
      - Area grows 8 to 24% from the scan netlist to routing, so 498,000 synthesized cells would be 550,000 or more placed, and a core sized from synthesis ends above 58%.
      - medium
@@ -97,7 +97,7 @@ Second set of cases
      - After ``apb_rst_n`` alone the core goes on with its job while the status reads idle, so a later completion is reported for the wrong job. After ``rst_n`` alone in mid-job the APB side waits forever.
      - high
      - After an APB reset, ``BUSY`` reads 1 until the core confirms that it is idle, and the old job's completion is not reported. After a core reset, the job ends with ``ABORTED`` and an interrupt.
-     - ``test=core_reset``, ``test=apb_reset``, and the sweep of ``test=resets``, which still fails for an APB reset during a start in flight (signoff/pending)
+     - ``test=core_reset``, ``test=apb_reset``, and the sweep of ``test=resets``
    * - R2-4
      - A ready or valid gated by an asynchronously asserted reset changes inside the neighbour's setup window.
      - medium

@@ -251,16 +251,14 @@ The tile's grid ends in M6 straps, which are its supply pins. The top joins them
 
 The pitch is that of one net, with VDD and VSS straps alternating at half of it. Vias between M6 and M7 use a cut pitch of 0.078 um and vias between M8 and M9 a cut pitch of 0.114 um, because the default arrays break the kit's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so the drop analysis sets them to 8.4e-3 and 8.9e-3 kohm/um.
 
-The die is fed through bumps on M9, on a 50 um grid for each rail. VDD bumps stand at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (50 + 50i, 37.5 + 50j) um, each on a strap of its own net, and each feeds the straps under a 16 um pad. The specification splits the static drop as 1% inside the tile and 2% in the top's grid. The drop analysis takes the macro budgets of the specification (4.0 mW for each fakeram7_256x256, 1.2 mW for each fakeram_256x64) and 25 mW for each tile until the tile's own power figure replaces it, at 0.7 V.
+The die is fed through bumps on M9, on a 50 um grid for each rail. VDD bumps stand at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at (50 + 50i, 37.5 + 50j) um, and each 16 um pad covers an M9 strap of its own net (VDD straps are centred at 14.66 + 25k um and VSS straps at 27.16 + 25k um). The specification splits the static drop as 1% inside the tile and 2% in the top's grid. The drop analysis takes the macro budgets of the specification (4.0 mW for each fakeram7_256x256, 1.2 mW for each fakeram_256x64) and 25 mW for each tile until the tile's own power figure replaces it, at 0.7 V.
 
 Clock trunk
 -----------
 
-``clk`` enters at the southeast corner and runs north through the edge margin to the first trunk stage, 4 um inside the east end of the spine at its middle height. From there the trunk runs west along the spine in eight equal stages of 137.4 um, each a CKINVDCx20, and its last stage stands in the middle of the west region (x = 103.25 um). The trunk nets are the only clock nets that reach no register, so the router keeps them on M6 and M7, and they carry a rule of double width and spacing there. An inverter stage costs about 40 ps against 50 to 58 ps for a BUFx24 at the same spacing, because the buffer is two stages inside.
+``clk`` enters at the southeast corner and runs north through the edge margin to the first trunk stage, 4 um inside the east end of the spine at its middle height. From there the trunk runs west along the spine in ten equal stages of 106.9 um, each an INVx13 SLVT, and its last stage stands in the middle of the west region (x = 103.25 um). The trunk nets reach no register, so the router keeps them on M6 and M7, with a rule of 0.16 um width and 0.072 um spacing. M6 and M7 list widths of 0.032, 0.16 and 0.288 um, and an earlier rule of twice the default width, which is not among them, was routed at the default width. The port's own short net keeps the default width, because a wide wire into the M7 pin at the corner broke the rule that M7 shapes be rectangles.
 
-The description below is of the first tree (run ``oei_top_cts_1``). The flow now builds a faster one (run ``oei_top_cts_2``): ten INVx13 SLVT stages 106.9 um apart with no wide rule, because the router tapered the rule to default width anyway, four inverting column drivers in the west region feeding a 4 x 6 grid of taps, each clock gate on a tap of its own, and pads priced at 1.2 times their estimated delay. On the stand-in layout this gives 506 to 613 ps at SS with 106.6 ps of skew, against the specification's 595 ps and 100 ps.
-
-Taps hang on the trunk, each fed by the trunk stage it stands on. A tap on an odd number of inverters is an INVx13 and one on an even number a BUFx16f, so every tap drives the true clock.
+Taps and drivers hang on the trunk stage just east of them, so that no branch runs back east along the trunk. A tap on an odd number of inverters is an INVx13 and one on an even number a BUFx16f, so every tap drives the true clock.
 
 .. list-table::
    :header-rows: 1
@@ -278,44 +276,40 @@ Taps hang on the trunk, each fed by the trunk stage it stands on. A tap on an od
    * - ``mid``
      - centred on the ``spine_mid`` region
      - the registers in that region
-   * - ``west00`` to ``west33``
-     - at the mean place of their sinks
-     - the registers of one cell of a 4 x 4 grid over the west region, all fed by the last stage
+   * - ``west`` taps, named by column and row
+     - at the mean place of their sinks, fed by one of four inverting column drivers on the trunk's line
+     - the registers of one cell of a 4 x 6 grid over the west region, for each cell that holds any (eleven in this run)
+   * - ``gate0`` to ``gate8``
+     - at the mean place of the gated registers
+     - one clock gate, swapped for ``ICGx3_ASAP7_75t_SL`` before the tree, whose own tree is built below it
+   * - ``sram0`` to ``sram8``
+     - 4 um beside the macro's clock pin
+     - that macro alone
 
-Tiles get taps of their own, because a tile's pin must be early by the tile's insertion delay, and a tree that balanced a tile pin against registers would delay the registers by that much. The tree builder grows a tree under each register tap and under each clock gate's output, and leaves the trunk and the tile taps as they stand.
+Tiles get taps of their own, because a tile's pin must be early by the tile's insertion delay, and a tree that balanced a tile pin against registers would delay the registers by that much. The tree builder grows a tree under each register tap and under each clock gate's output, and leaves the trunk, the tile taps and the SRAM taps as they stand. The netlist's ``ICGx1_ASAP7_75t_L`` gates drove trees three levels deep, 80 to 126 ps below the gate, and the stronger gate of the same function takes one level off.
 
-The SRAMs' clock pins are kept out of the trees and afterwards joined to the input of the leaf buffer nearest to them, so that each macro is clocked one buffer (25 to 40 ps) before its registers. This meets the macros' 50 ps hold without delay cells and stays within the skew limit. Clock gates are joined to the root of the nearest register tap, because the branch below a gate is about as deep as the tap's own tree.
+Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (178 ps). A tap that arrives early gets BUFx4 pad buffers beside it, each round filling 60% of its gap to the latest tap, until no tap is more than one pad delay early. An SRAM tap is balanced to 40 ps ahead of the latest tap, so that each macro is clocked early enough to meet its 50 ps hold without delay cells and within the skew limit.
 
-Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (178 ps). A tap that arrives early gets BUFx4 pad buffers in front of it, each round filling 80% of its gap to the latest tap, until no tap is more than one pad delay early.
-
-The trunk reaches the middle of the west region after about 430 ps at the slow corner on extracted wires, a stage taking 50 to 60 ps, and the west taps and their trees add 150 to 250 ps. The west end is therefore the latest, and every other tap is padded to it. The figures below are from the layout with the tile's own abstract and the stand-in netlist, measured by flat timing on extracted parasitics, with the tiles' flops reached through their own trees.
+The figures below are from flat timing of the routed top (run ``oei_top_final_3``) on extracted parasitics, with the tiles' flops reached through their own trees.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Clock ``clk``
+   * - Clock ``clk``, all flops of both levels
      - Earliest (ps)
      - Latest (ps)
      - Skew (ps)
-   * - the top's flops, SS
-     - 591
-     - 755
-     - 163
-   * - the tiles' flops, SS
-     - 634
-     - 706
-     - 72
-   * - all flops, FF
-     - 377
-     - 591
-     - 214
-   * - global-route estimate, all pins, SS
-     - 532
-     - 686
-     - 154
+   * - SS
+     - 454.0
+     - 538.8
+     - 84.8
+   * - FF
+     - 293.9
+     - 378.1
+     - 84.3
 
-These figures miss the specification's 595 ps and 100 ps. Three things stand between them and the target. The trunk's non-default rule was tapered along its whole length by the router, so the trunk runs at the default width. The last stage drives sixteen taps through about 1,500 um of wire, so even a tap with two sinks arrives late, and a second level of drivers is needed there. The 256 flops behind the load unit's clock gate arrive 75 ps after the rest of their tap. Taps are balanced on global-route estimates, which read 20 to 70 ps early against extraction.
+The tree stage's estimate read 478 to 562 ps for the same layout, so the estimate is pessimistic by about 25 ps at the latest flop. The tree of the first route of the real netlist (run ``oei_top_final_2``, before run ``oei_top_cts_3``) gave 551 to 636 ps at SS.
 
 Scan
 ----

@@ -17,3 +17,6 @@ oei_top_place_3,top,detail_place,-1502.5,,5.63,,,,,452bf90 with four midpoint co
 oei_tile_signoff_1,tile,signoff,64.5,0,9.8,,0,6569,36982,b83fbc2,"signoff run signoff/oei_tile.toml --record: SIGNOFF PASS, 26 checks passed"
 oei_top_cts_2,top,final,-534.7,-38757.5,-53.0,0,0,6341,56747,uncommitted on b7bcdfa,"stand-in netlist; SLVT trunk of ten INVx13 stages without the wide rule, four west drivers and a 4 x 6 tap grid, a tap for each clock gate, pads counted at 1.2 times their estimate; flat clk latency 506.2 to 612.9 ps at SS (skew 106.6 ps; flops alone from 532 ps), 344.0 to 467.8 ps at FF (skew 123.8 ps); over the specification's 595 ps and 100 ps; hold 7.7 ps at SS"
 oei_top_place_4,top,detail_place,108.66,0,15.84,,,,48115,80b3f81,"real netlist (RTL of 3f62a93); control logic unfenced, only spine-stage registers held; setup repair with a 40 ps margin before and after legalizing; SLVT 13.3%"
+oei_top_final_2,top,final,20.03,0,24.01,0,0,,54939,4af7ed3 (netlist of 3f62a93),"first route of the real netlist to GDS; flat timing: setup +13.6 ps and hold +24.0 ps at SS, hold -25.3 ps at FF (load unit inputs); clk 551.3 to 636.2 ps at SS, skew 84.9 ps; scan shift of all 24 chains passed"
+oei_top_cts_3,top,cts,60.2,,24.7,,,,,stage estimate on the placement of 4af7ed3,"wide trunk rule, drivers on the stage east of them, ICGx3 SLVT gates, own SRAM taps: estimate 480 to 557 ps, skew 77 ps (was 615 to 727 ps, 112 ps)"
+oei_top_final_3,top,final,41.61,0,61.58,0,0,,54706,4b2d173 (RTL of 129989a),"flat timing: setup +43.9 ps, hold +34.4 ps at SS, hold +5.4 ps at FF in both modes; clk 454.0 to 538.8 ps at SS (skew 84.8 ps), 293.9 to 378.1 ps at FF; accumulator loop +85.6 ps in all 14 tiles; scan shift of all 24 chains passed; SLVT 19.0%"
