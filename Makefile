@@ -25,6 +25,17 @@ TOP_SYNTH_TIMING ?= report
 
 .DELETE_ON_ERROR:
 
+# a stage follows the content of its committed inputs, not their dates: each input has a stamp
+# that is rewritten only when the input's checksum changes
+STAMPS := build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+src = $(patsubst $(STAMPS)/%.sha256,%,$(1))
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 all: tile-views synth-top
 
 include tools/tools.mk

@@ -13,7 +13,7 @@ TOP_TILE_SPEF = $(TILE_VIEWS)/oei_tile_$(1).spef
 
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7_cts 8_global_route 9_detail_route
 TOP_ODB = $(TOP_DIR)/$(1).odb
-TOP_FLOW_INPUTS := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
 
 .PHONY: top-floorplan top-grid top-ir top-place top-cts top-global-route top-route top-final top-gds \
 	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top
@@ -49,47 +49,47 @@ $(TOP_DIR)/%: export OEI_TOP_SHIFT_SDC = $(TOP_SHIFT_SDC)
 $(TOP_DIR)/%: export OEI_TILE_LEF = $(TOP_TILE_LEF)
 $(TOP_DIR)/%: export OEI_TILE_LIB = $(TOP_TILE_LIB)
 
-$(call TOP_ODB,1_floorplan): $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_PNR_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_FLOW_INPUTS)
+$(call TOP_ODB,1_floorplan): $(call content,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl) $(TOP_PNR_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_FLOW_INPUTS)
 	@mkdir -p $(@D)/reports
-	$(call run_pnr,$<,$(TOP_DIR)/1_floorplan.log)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/1_floorplan.log)
 
-$(call TOP_ODB,2_pins): $(TOP_FLOW)/pins.tcl $(call TOP_ODB,1_floorplan) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/2_pins.log)
+$(call TOP_ODB,2_pins): $(call content,$(TOP_FLOW)/pins.tcl) $(call TOP_ODB,1_floorplan) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/2_pins.log)
 
-$(call TOP_ODB,3_grid): $(TOP_FLOW)/grid.tcl $(call TOP_ODB,2_pins) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/3_grid.log)
+$(call TOP_ODB,3_grid): $(call content,$(TOP_FLOW)/grid.tcl) $(call TOP_ODB,2_pins) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/3_grid.log)
 
-$(TOP_DIR)/reports/ir.rpt: $(TOP_FLOW)/ir.tcl $(call TOP_ODB,3_grid) $(TOP_FLOW_INPUTS)
+$(TOP_DIR)/reports/ir.rpt: $(call content,$(TOP_FLOW)/ir.tcl) $(call TOP_ODB,3_grid) $(TOP_FLOW_INPUTS)
 	rm -f $@
-	IR_STAGE=3_grid $(call run_pnr,$<,$(TOP_DIR)/3_grid_ir.log)
+	IR_STAGE=3_grid $(call run_pnr,$(call src,$<),$(TOP_DIR)/3_grid_ir.log)
 	test -s $@
 
-$(call TOP_ODB,4_global_place): $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl $(call TOP_ODB,3_grid) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/4_global_place.log)
+$(call TOP_ODB,4_global_place): $(call content,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl) $(call TOP_ODB,3_grid) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/4_global_place.log)
 
-$(call TOP_ODB,5_repair): $(TOP_FLOW)/repair.tcl $(call TOP_ODB,4_global_place) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/5_repair.log)
+$(call TOP_ODB,5_repair): $(call content,$(TOP_FLOW)/repair.tcl) $(call TOP_ODB,4_global_place) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/5_repair.log)
 
-$(call TOP_ODB,6_detail_place): $(TOP_FLOW)/detail_place.tcl $(call TOP_ODB,5_repair) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/6_detail_place.log)
+$(call TOP_ODB,6_detail_place): $(call content,$(TOP_FLOW)/detail_place.tcl) $(call TOP_ODB,5_repair) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/6_detail_place.log)
 
-$(call TOP_ODB,7_cts): $(TOP_FLOW)/cts.tcl $(call TOP_ODB,6_detail_place) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/7_cts.log)
+$(call TOP_ODB,7_cts): $(call content,$(TOP_FLOW)/cts.tcl) $(call TOP_ODB,6_detail_place) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/7_cts.log)
 
-$(call TOP_ODB,8_global_route): $(TOP_FLOW)/route.tcl $(call TOP_ODB,7_cts) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/8_global_route.log)
+$(call TOP_ODB,8_global_route): $(call content,$(TOP_FLOW)/route.tcl) $(call TOP_ODB,7_cts) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/8_global_route.log)
 
-$(call TOP_ODB,9_detail_route): $(TOP_FLOW)/detail_route.tcl $(call TOP_ODB,8_global_route) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/9_detail_route.log)
+$(call TOP_ODB,9_detail_route): $(call content,$(TOP_FLOW)/detail_route.tcl) $(call TOP_ODB,8_global_route) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/9_detail_route.log)
 
 # the final stage writes the DEF, netlist and extracted parasitics together
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_FLOW)/final.tcl $(call TOP_ODB,9_detail_route) $(TOP_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TOP_DIR)/10_final.log)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(call content,$(TOP_FLOW)/final.tcl) $(call TOP_ODB,9_detail_route) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/10_final.log)
 
 # the fakeram macros have no drawn layout in the kit, so they stand as their LEF abstracts
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
-$(TOP_DIR)/final.gds: $(TOP_FLOW)/gds.py $(TOP_DIR)/final.def $(TOP_TILE_GDS)
-	python3 $< --def $(TOP_DIR)/final.def --top oei_top --lyt $(TOP_KIT)/KLayout/asap7.lyt \
+$(TOP_DIR)/final.gds: $(call content,$(TOP_FLOW)/gds.py) $(TOP_DIR)/final.def $(TOP_TILE_GDS)
+	python3 $(call src,$<) --def $(TOP_DIR)/final.def --top oei_top --lyt $(TOP_KIT)/KLayout/asap7.lyt \
 	  --lef $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach vt,L R SL,--lef $(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --lef $(TOP_KIT)/lef/fakeram7_256x256.lef --lef $(TOP_KIT)/lef/fakeram_256x64.lef \
@@ -97,16 +97,16 @@ $(TOP_DIR)/final.gds: $(TOP_FLOW)/gds.py $(TOP_DIR)/final.def $(TOP_TILE_GDS)
 	  --lef $(TOP_TILE_LEF) --gds $(TOP_TILE_GDS) --out $@ > $(TOP_DIR)/gds.log 2>&1 || { cat $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
 
 # flat timing across both levels, one corner and mode a session
-$(TOP_DIR)/reports/flat_%.rpt: scripts/flat_timing.tcl $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE_NETLIST) constraints/oei_top_func.sdc constraints/oei_top_shift.sdc
+$(TOP_DIR)/reports/flat_%.rpt: $(call content,scripts/flat_timing.tcl) $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_TILE_NETLIST) $(call content,constraints/oei_top_func.sdc constraints/oei_top_shift.sdc)
 	@mkdir -p $(@D)
 	FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
 	  FLAT_TOP_NETLIST=$(TOP_DIR)/final.v FLAT_TOP_SPEF=$(TOP_DIR)/final.spef \
 	  FLAT_TILE_NETLIST=$(TOP_TILE_NETLIST) FLAT_TILE_SPEF=$(call TOP_TILE_SPEF,$(word 1,$(subst _, ,$*))) \
-	  $(call run_pnr,$<,$(TOP_DIR)/flat_$*.log)
+	  $(call run_pnr,$(call src,$<),$(TOP_DIR)/flat_$*.log)
 	test -s $@
 
 # every chain of the routed netlist shifts its pattern through the tiles' netlists
-$(TOP_DIR)/reports/scan_shift.rpt: scripts/scan_shift $(TOP_DIR)/final.v $(TOP_TILE_NETLIST)
+$(TOP_DIR)/reports/scan_shift.rpt: $(call content,scripts/scan_shift) $(TOP_DIR)/final.v $(TOP_TILE_NETLIST)
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift --top $(TOP_DIR)/final.v --block $(TOP_TILE_NETLIST) \
 	  --build $(TOP_DIR)/scan_shift --threads $(TOP_THREADS) > $(TOP_DIR)/scan_shift.log 2>&1 || { tail -5 $(TOP_DIR)/scan_shift.log; exit 1; }
