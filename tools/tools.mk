@@ -16,7 +16,7 @@ sh tools/hooks/pnr_log.sh $(2)
 endef
 
 # synthesis
-$(TILE_NETLIST): tools/synth.tcl constraints/oei_tile_func.sdc $(TILE_RTL) designs/oei_tile.json
+$(TILE_NETLIST): $(call content,tools/synth.tcl constraints/oei_tile_func.sdc $(TILE_RTL) designs/oei_tile.json)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_tile $(@D) constraints/oei_tile_func.sdc -- $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	sh tools/hooks/synth_log.sh $(@D)/synth.log
@@ -27,32 +27,32 @@ TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/1_floorplan.def
 TOP_SYNTH_VIEWS := $(wildcard $(TILE_VIEWS)/oei_tile_slow.lib)
 TOP_SYNTH_DEF := $(if $(TOP_SYNTH_VIEWS),$(wildcard $(TOP_FLOORPLAN_DEF)))
 
-$(TOP_NETLIST): tools/synth.tcl constraints/oei_top_func.sdc $(TOP_RTL) design.json $(TOP_SYNTH_VIEWS)
+$(TOP_NETLIST): $(call content,tools/synth.tcl constraints/oei_top_func.sdc $(TOP_RTL) design.json) $(TOP_SYNTH_VIEWS)
 	@mkdir -p $(@D)
 	SYNTH_BLACKBOX=oei_tile SYNTH_LEF="$(if $(TOP_SYNTH_VIEWS),$(TILE_VIEWS)/oei_tile.lef)" SYNTH_DEF="$(TOP_SYNTH_DEF)" \
 	  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(@D) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	sh tools/hooks/synth_log.sh $(@D)/synth.log $(TOP_SYNTH_TIMING)
 
 # tile layout stages, each from the checkpoint of the one before
-TILE_FLOW_INPUTS := flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc
+TILE_FLOW_INPUTS := $(call content,flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc)
 
-$(TILE_DIR)/1_floorplan.odb: flow/oei_tile/1_floorplan.tcl flow/oei_tile/scan.tcl $(TILE_NETLIST) $(TILE_FLOW_INPUTS)
+$(TILE_DIR)/1_floorplan.odb: $(call content,flow/oei_tile/1_floorplan.tcl flow/oei_tile/scan.tcl) $(TILE_NETLIST) $(TILE_FLOW_INPUTS)
 	@mkdir -p $(@D)
-	$(call run_pnr,$<,$(TILE_DIR)/1_floorplan.log)
+	$(call run_pnr,$(call src,$<),$(TILE_DIR)/1_floorplan.log)
 
-$(TILE_DIR)/2_grid.odb: flow/oei_tile/2_grid.tcl $(TILE_DIR)/1_floorplan.odb $(TILE_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TILE_DIR)/2_grid.log)
+$(TILE_DIR)/2_grid.odb: $(call content,flow/oei_tile/2_grid.tcl) $(TILE_DIR)/1_floorplan.odb $(TILE_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TILE_DIR)/2_grid.log)
 
-$(TILE_DIR)/3_global_place.odb: flow/oei_tile/3_global_place.tcl flow/oei_tile/scan.tcl $(TILE_DIR)/2_grid.odb $(TILE_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TILE_DIR)/3_global_place.log)
+$(TILE_DIR)/3_global_place.odb: $(call content,flow/oei_tile/3_global_place.tcl flow/oei_tile/scan.tcl) $(TILE_DIR)/2_grid.odb $(TILE_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TILE_DIR)/3_global_place.log)
 
-$(TILE_DIR)/4_repair.odb: flow/oei_tile/4_repair.tcl $(TILE_DIR)/3_global_place.odb $(TILE_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TILE_DIR)/4_repair.log)
+$(TILE_DIR)/4_repair.odb: $(call content,flow/oei_tile/4_repair.tcl) $(TILE_DIR)/3_global_place.odb $(TILE_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TILE_DIR)/4_repair.log)
 
-$(TILE_DIR)/5_detail_place.odb: flow/oei_tile/5_detail_place.tcl $(TILE_DIR)/4_repair.odb $(TILE_FLOW_INPUTS)
-	$(call run_pnr,$<,$(TILE_DIR)/5_detail_place.log)
+$(TILE_DIR)/5_detail_place.odb: $(call content,flow/oei_tile/5_detail_place.tcl) $(TILE_DIR)/4_repair.odb $(TILE_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TILE_DIR)/5_detail_place.log)
 
-$(TILE_DIR)/reports/%_check.rpt: $(TILE_DIR)/%.odb flow/oei_tile/check_stage.tcl
+$(TILE_DIR)/reports/%_check.rpt: $(TILE_DIR)/%.odb $(call content,flow/oei_tile/check_stage.tcl)
 	STAGE=$* $(PNR) flow/oei_tile/check_stage.tcl > $(TILE_DIR)/$*_check.log 2>&1 || { tail -30 $(TILE_DIR)/$*_check.log; cat $@; exit 1; }
 	sh tools/hooks/pnr_log.sh $(TILE_DIR)/$*_check.log
 
