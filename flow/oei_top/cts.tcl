@@ -323,8 +323,11 @@ foreach tap [lsort [dict keys $tap_sinks]] {
 puts "clock pads: $pads"
 set_dont_touch [get_cells {clk_trunk_* clk_west_* clk_tap_* clk_pad_*}]
 
-# the tree's skew between the spine stages, the tiles and the ports is first seen here
-estimate_parasitics -global_routing
+# the tree's skew between the spine stages, the tiles and the ports is first seen here. Legalizing
+# and the tree left some forty long nets over the slew limit, which design repair mends first, on
+# placement estimates: on global routes it also buffers every net over the tiles
+estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_regions

@@ -9,9 +9,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 estimate_parasitics -placement
+# test_mode and scan_en are held by case analysis, which keeps port buffers off them and hides
+# their nets and those of the test enable from design repair; their loads then saw slews of up
+# to 8 ns. The constants are lifted for both steps
+unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
-# test_mode and scan_en are held by case analysis, and their nets to the tiles still need buffers
-repair_design -case_ports
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $place_setup_margin
 report_design_area
 

@@ -20,6 +20,12 @@ global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbos
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
+foreach mode {func shift} {
+  set_mode $mode
+  set_input_delay {*}[at_mean_arrival clk] -min -$route_port_hold_lead \
+    [get_ports {load_valid load_data* load_first load_last res_ready}]
+}
+set_mode func
 repair_timing -hold -hold_margin $route_hold_margin
 join_regions
 detailed_placement

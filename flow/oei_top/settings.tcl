@@ -124,6 +124,10 @@ set cts_setup_margin 20
 set route_setup_margin 10
 # extracted hold at FF came 25 ps below the global-route estimate at the load unit's input registers
 set route_hold_margin 30
+# sign-off read the hold of paths from the input ports up to 19 ps short, where this stage met 30 ps;
+# their budgets count from the mean clock arrival, which differs between the two. For hold repair
+# alone these ports are taken to arrive this much before their budget
+set route_port_hold_lead 40
 
 # routing
 set min_route_layer M2
