@@ -86,6 +86,7 @@ module oei_tile_tb;
   endtask
 
   task automatic drive(input logic [351:0] word);
+    rst_n <= !word[340];
     uop_valid <= word[336];
     uop_data <= word[335:288];
     feed_valid <= word[256];
@@ -104,10 +105,20 @@ module oei_tile_tb;
     if (checking) begin
       sample++;
       if ($isunknown(red_valid) || $isunknown(boys_valid)) fail("red_valid or boys_valid unknown");
+      check_idle();
       check_readout();
       check_request();
     end
   end
+
+  // the read-out and request outputs are zero while their valid is low, during a reset as well
+  task automatic check_idle();
+    if (!red_valid && (red_data !== '0 || red_wrap !== '0 || red_overflow !== 1'b0))
+      fail($sformatf("read-out outputs %h wrap %h overflow %b while red_valid is low", red_data, red_wrap,
+                     red_overflow));
+    if (!boys_valid && (boys_index !== '0 || boys_buf !== 1'b0))
+      fail($sformatf("Boys request outputs row %0d buffer %b while boys_valid is low", boys_index, boys_buf));
+  endtask
 
   task automatic check_readout();
     logic [191:0] expected;
@@ -150,7 +161,14 @@ module oei_tile_tb;
     if ($isunknown(meta[4]) || meta[0] == 0) fail("no case files for this part");
     tile_id = meta[3][3:0];
 
-    repeat (16) @(posedge clk);
+    // the outputs are judged from the third edge of the reset on
+    repeat (3) @(posedge clk);
+    repeat (13) begin
+      @(negedge clk);
+      if (red_valid !== 1'b0 || boys_valid !== 1'b0) fail("a valid output is not low in reset");
+      check_idle();
+    end
+    @(posedge clk);
     #(0.05);
     rst_n <= 1'b1;
     repeat (8) @(posedge clk);

@@ -62,7 +62,8 @@ module oei_top_tb;
   localparam int J_OV_INF = 32;
   localparam int J_OV_FLUSH = 33;
   localparam int J_NA_NAN = 34;
-  localparam int NUM_CASE_JOBS = 35;
+  localparam int J_OV_TIE = 35;
+  localparam int NUM_CASE_JOBS = 36;
 
   // registers
   localparam logic [11:0] A_ID = 12'h000;
@@ -622,6 +623,7 @@ module oei_top_tb;
     for (int job = J_OV_SS; job <= J_MP_DD_YY; job++) begin
       if (job <= J_NA_DP || job >= J_KIN_DD) run_job(job);
     end
+    run_job(J_OV_TIE);
   endtask
 
   task automatic run_boys();
@@ -937,7 +939,17 @@ module oei_top_tb;
     #0.05;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
-    repeat (3) @(posedge apb_clk);
+
+    // without the synchronizers only the reset register delays the release, so the load port is ready
+    // long before test_mode falls
+    fork
+      repeat (3) @(posedge apb_clk);
+      begin
+        repeat (3) @(posedge clk);
+        #0.05;
+        if (load_ready !== 1'b1) fail("load_ready still low three clk edges after rst_n rises in test mode");
+      end
+    join
     #0.05;
     test_mode = 1'b0;
     irq_enabled = 1'b0;

@@ -200,6 +200,7 @@ def build_jobs(rng, boys):
     nan_charges[1] = (math.nan,) + nan_charges[1][1:]
     jobs.append(Job("na_nan", NUCLEAR, 0, 0, pairs(1), nan_charges, pair_buf=1, charge_buf=1,
                     pair_tag=0x52, charge_tag=0x6E, overflow=True))
+    jobs.append(tie_job(rng))
     return jobs
 
 
@@ -218,6 +219,23 @@ def rounding_jobs():
                  [host_values((1.0 + 2.0 ** -40, 1.0, 0.5), -tiny), host_values((1.0, 0.5, 0.25), tiny)],
                  window=-1100, pair_buf=1, pair_tag=0x51)
     return [wide, narrow]
+
+
+def tie_job(rng):
+    """(s|p) overlap whose products K * PB are exact ties, in the fifth pair alone, with K = 0 in the others."""
+    shift = rng.randrange(14, 38)
+    prefactor = (rng.randrange(1 << (52 - shift), 1 << (53 - shift)) | 1) << shift
+    pb = []
+    while len(pb) < 3:
+        zeros = rng.choice([51, 52]) - shift
+        mantissa = (rng.randrange(1 << (52 - zeros), 1 << (53 - zeros)) | 1) << zeros
+        product = prefactor * mantissa
+        half = 1 << 52 if product >= 1 << 105 else 1 << 51
+        if product % (2 * half) == half:
+            pb.append(fp64.to_float((int(rng.random() < 0.5) << 63) | (1023 << 52) | (mantissa - (1 << 52))))
+    tie = host_values(pb, fp64.to_float((1023 << 52) | (prefactor - (1 << 52))))
+    quiet = host_values((1.0, 1.0, 1.0), 0.0)
+    return Job("ov_tie", OVERLAP, 0, 1, [quiet] * 4 + [tie], window=-60, pair_tag=0x53)
 
 
 def wrap_jobs(rng, boys):
@@ -329,6 +347,7 @@ FP_OPS = {MUL: fp64.mul, ADD: fp64.add, SUB: fp64.sub, MAX: fp64.fmax}
 READOUT_SAMPLE = 3
 REQUEST_SAMPLE = 5
 SETTLE = 10
+UNDEFINED = 10 ** 9
 ONE = 97
 TWO = 100
 WINDOWS = list(range(-1160, 1100, 70))
@@ -414,6 +433,7 @@ class TileProgram:
         for address in addresses:
             key = source_key(address)
             if key is not None:
+                assert self.ready.get(key, 0) < UNDEFINED, f"row {self.row}: {address} read before it is written"
                 self.wait_until(self.ready.get(key, 0))
 
     # micro-ops
@@ -446,7 +466,8 @@ class TileProgram:
 
     def write_work(self, dst, value, when):
         key = ("work", dst)
-        self.ready[key] = max(self.ready.get(key, 0), when)
+        earlier = self.ready.get(key, 0)
+        self.ready[key] = when if earlier >= UNDEFINED else max(earlier, when)
         self.later(when, machine.Machine.writer(self.tile.work, dst, [value]))
 
     def split(self, dst, a, buf):
@@ -476,14 +497,14 @@ class TileProgram:
 
     # feeds
 
-    def feed(self, kind, values, tile=TILE_ID, bcast=False, beat=0, buf=0, addr=0, setlane=False):
-        taken = bcast or tile == TILE_ID
+    def feed(self, kind, values, tile=TILE_ID, bcast=False, beat=0, buf=0, addr=0, setlane=False, valid=True):
+        taken = valid and (bcast or tile == TILE_ID)
         if setlane and taken:
             self.quiet(SETTLE)
         slot = self.slot(self.row)
         assert "feed" not in slot
         data = sum(v << (64 * i) for i, v in enumerate(values))
-        slot["feed"] = dict(kind=kind, tile=tile, bcast=int(bcast), beat=beat, buf=buf, addr=addr,
+        slot["feed"] = dict(valid=int(valid), kind=kind, tile=tile, bcast=int(bcast), beat=beat, buf=buf, addr=addr,
                             setlane=int(setlane), data=data)
         if not taken or kind == 2:
             return
@@ -498,6 +519,28 @@ class TileProgram:
         if setlane:
             self.later(self.row + 1, machine.Machine.lane_setter(self.tile, buf, True))
             self.lane_ready = self.row + SETTLE
+
+    # reset
+
+    def reset(self, rows, beat=None):
+        """Holds rst_n low for this many rows, with a beat that is not valid on the feed pins throughout."""
+        self.flush_readouts()
+        last_request = max([sample for sample, _, _ in self.requests], default=0)
+        self.wait_until(max([self.row, last_request, max(self.last_acc) + SETTLE] + [w for w, _ in self.pending]))
+        # the tile drops the row after the last reset row as well, so the beat stays on it
+        for r in range(rows + 1):
+            if r < rows:
+                self.slot(self.row)["reset"] = True
+            if beat is not None:
+                self.feed(**beat, valid=False)
+            self.advance()
+        self.tile = machine.Tile()
+        self.ready = {key: UNDEFINED for key in
+                      [("operand", i) for i in range(16)] + [("work", i) for i in range(48)]}
+        self.land_ready = [UNDEFINED, UNDEFINED]
+        self.flag_ready = [self.row, self.row]
+        self.quiet_from = self.row
+        self.lane_ready = self.row
 
     def load_operands(self, values):
         for k in range(4):
@@ -607,6 +650,22 @@ def exact_window(bits, current):
 def random_normal(rng, low=-40, high=40):
     value = rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(low, high)
     return fp(value if rng.random() < 0.6 else -value)
+
+
+def rounding_tie(rng):
+    """Operands whose exact product lies halfway between two doubles, rounding either way."""
+    while True:
+        shift = rng.randrange(14, 38)
+        zeros = rng.choice([51, 52]) - shift
+        first = (rng.randrange(1 << (52 - shift), 1 << (53 - shift)) | 1) << shift
+        second = (rng.randrange(1 << (52 - zeros), 1 << (53 - zeros)) | 1) << zeros
+        product = first * second
+        half = 1 << 52 if product >= 1 << 105 else 1 << 51
+        if product % (2 * half) == half:
+            exponents = rng.sample(range(1013, 1034), 2)
+            signs = [rng.random() < 0.5 for _ in range(2)]
+            return [(sign << 63) | (exponent << 52) | (mantissa - (1 << 52))
+                    for sign, exponent, mantissa in zip(signs, exponents, (first, second))]
 
 
 def tile_main(rng):
@@ -785,6 +844,78 @@ def tile_main(rng):
     prog.tile.wrap[3] = 0
     prog.tile.overflow[3] = False
     prog.observe_all([46])
+
+    # beats that the tile must not take: another tile's, and beats with live controls but no valid
+    prog.load_work(8, [random_normal(rng) for _ in range(4)])
+    prog.feed(0, [random_normal(rng) for _ in range(4)], bcast=True, beat=3)
+    prog.advance()
+    prog.control(LANEOFF, buf=0)
+    prog.feed(0, [random_normal(rng) for _ in range(4)], tile=OTHER_TILE, beat=3, buf=0, setlane=True)
+    prog.advance()
+    prog.feed(1, [random_normal(rng) for _ in range(4)], bcast=True, addr=8, buf=0, setlane=True, valid=False)
+    prog.advance()
+    prog.feed(0, [random_normal(rng) for _ in range(4)], tile=TILE_ID, beat=3, valid=False)
+    prog.advance()
+    prog.feed(1, [random_normal(rng) for _ in range(4)], tile=TILE_ID, addr=10, buf=1, valid=False)
+    prog.advance()
+    prog.accumulate(24, 0, buf=0)
+    prog.readout(0)
+    prog.flush_readouts()
+    prog.feed(1, [fp(1.0)] * 4, tile=TILE_ID, addr=40, buf=0, setlane=True)
+    prog.advance()
+    prog.observe_all(list(range(24, 28)) + list(range(12, 16)))
+
+    # a result into work register 45 with other beats passing
+    prog.compute(ADD, 45, ONE, TWO)
+    prog.feed(1, [random_normal(rng) for _ in range(4)], bcast=True, addr=0)
+    prog.advance()
+    prog.feed(1, [random_normal(rng) for _ in range(4)], tile=OTHER_TILE, addr=44)
+    prog.advance()
+    prog.observe_all([61])
+
+    # products that round up into the next binade, also to the least normal and to infinity
+    prog.load_work(0, [0x3FFB791FBDE5C099, 0x3FF2A2EA11345B1E, 0x001B791FBDE5C099, 0x3FE2A2EA11345B1E,
+                       0x7FEB791FBDE5C099, 0x3FF2A2EA11345B1E, 0xBFFC2F2B3F1F65A8, 0x3FF22A8A3FF0D846])
+    for i in range(4):
+        prog.compute(MUL, 8 + i, 16 + 2 * i, 17 + 2 * i)
+    prog.observe_all(range(24, 28))
+
+    # SPLIT remainders of +-2^-35, whose leading one is far down the remainder
+    prog.load_work(0, [fp(1.0) + (1 << 17), fp(3.0) - (1 << 16), fp(0.25) + (1 << 19), fp(17.0) + (1 << 13)])
+    for i in range(4):
+        prog.split(8 + i, 16 + i, i % 2)
+    prog.observe_all(range(24, 28))
+
+    # reset with the accumulators, lanes and flags in use, and a beat on the feed pins that is not valid
+    prog.control(SETW, imm=-40)
+    prog.load_work(0, [fp(40.0), fp(2.5), fp(-7.0), fp(0.0)])
+    prog.split(4, 16, 1)
+    prog.feed(1, [fp(1.0)] * 4, tile=TILE_ID, addr=40, buf=0, setlane=True)
+    prog.advance()
+    prog.accumulate(17, 0)
+    prog.accumulate(18, 1, buf=1)
+    prog.reset(6, beat=dict(kind=1, values=[fp(1.0)] * 4, bcast=True, addr=8, buf=0, setlane=True))
+    prog.load_work(0, [fp(2.5), fp(-7.0), fp(0.75), fp(0.0)])
+    prog.accumulate(16, 0, buf=0)
+    prog.accumulate(17, 1, buf=1)
+    for k in range(4):
+        prog.readout(k)
+    prog.flush_readouts()
+    prog.compute(SEL, 8, 16, 17, buf=1)
+    prog.feed(1, [fp(1.0)] * 4, tile=TILE_ID, addr=40, buf=0, setlane=True)
+    prog.advance()
+    prog.accumulate(16, 2, buf=0)
+    prog.readout(2)
+    prog.flush_readouts()
+    prog.observe_all([24])
+
+    # products that are exact ties, so that any error in the low partial products shows in the rounding
+    ties = [v for _ in range(4) for v in rounding_tie(rng)]
+    for first in (0, 8):
+        prog.load_work(0, ties[first:first + 8])
+        for i in range(4):
+            prog.compute(MUL, 8 + i, 16 + 2 * i, 17 + 2 * i)
+        prog.observe_all(range(24, 28))
     prog.advance(12)
     return prog
 
@@ -802,6 +933,14 @@ def tile_saturate(rng):
     prog.readout(0)
     prog.readout(1)
     prog.flush_readouts()
+
+    # each accumulator to either bound of the wrap count, then one step past it
+    for k in range(4):
+        for address, count in ((16, 4094), (16, 4096), (17, 4096), (17, 4098)):
+            for _ in range(count):
+                prog.accumulate(address, k)
+            prog.readout(k)
+            prog.flush_readouts()
     prog.advance(12)
     return prog
 
@@ -820,10 +959,10 @@ def tile_rows(prog):
         data = 0
         if "feed" in slot:
             f = slot["feed"]
-            control = (1 | f["kind"] << 1 | f["tile"] << 3 | f["bcast"] << 7 | f["beat"] << 8 | f["buf"] << 10
+            control = (f["valid"] | f["kind"] << 1 | f["tile"] << 3 | f["bcast"] << 7 | f["beat"] << 8 | f["buf"] << 10
                        | f["addr"] << 11 | f["setlane"] << 17)
             data = f["data"]
-        word = uop << 288 | control << 256 | data
+        word = int(slot.get("reset", False)) << 340 | uop << 288 | control << 256 | data
         if rows and rows[-1] & ((1 << 352) - 1) == word and rows[-1] >> 352 < 0xFFFF:
             rows[-1] += 1 << 352
         else:
