@@ -290,7 +290,7 @@ Tiles get taps of their own, because a tile's pin must be early by the tile's in
 
 Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (178 ps). A tap that arrives early gets BUFx4 pad buffers beside it, each round filling 60% of its gap to the latest tap, until no tap is more than one pad delay early. An SRAM tap is balanced to 40 ps ahead of the latest tap, so that each macro is clocked early enough to meet its 50 ps hold without delay cells and within the skew limit.
 
-The figures below are from flat timing of the routed top (run ``oei_top_final_3``) on extracted parasitics, with the tiles' flops reached through their own trees.
+The figures below are from flat timing of the routed top (run ``oei_top_final_4``) on extracted parasitics, with the tiles' flops reached through their own trees.
 
 .. list-table::
    :header-rows: 1
@@ -301,15 +301,15 @@ The figures below are from flat timing of the routed top (run ``oei_top_final_3`
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 454.0
-     - 538.8
-     - 84.8
+     - 448.9
+     - 539.5
+     - 90.6
    * - FF
      - 293.9
-     - 378.1
-     - 84.3
+     - 375.2
+     - 81.3
 
-The tree stage's estimate read 478 to 562 ps for the same layout, so the estimate is pessimistic by about 25 ps at the latest flop. The tree of the first route of the real netlist (run ``oei_top_final_2``, before run ``oei_top_cts_3``) gave 551 to 636 ps at SS.
+The tree stage's estimate read 453 to 539 ps for the same layout, close to the extracted figures. The tree of the first route of the real netlist (run ``oei_top_final_2``, before run ``oei_top_cts_3``) gave 551 to 636 ps at SS.
 
 Scan
 ----

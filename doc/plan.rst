@@ -130,7 +130,7 @@ Top
 Memories
 --------
 
-All SRAMs are kit macros behind the wrappers ``oei_sram_256x256`` and ``oei_sram_256x64``. Every macro output is registered before further logic. The macros' views are typical only, so they are timed with a 10% derate, and figures that rest on them are estimates.
+All SRAMs are kit macros behind the wrappers ``oei_sram_256x256`` and ``oei_sram_256x64``. Every macro output is registered before further logic. The pair tables and charge buffers do not follow this rule yet: their outputs pass a 2:1 buffer select and the sequencer's feed select before its feed register. The path meets the clock in the routed top (run ``oei_top_final_3``), and the deviation is listed as open. The macros' views are typical only, so they are timed with a 10% derate, and figures that rest on them are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +205,8 @@ Clock tree and power
 A buffered trunk runs from the southeast corner to the spine and west along it, with a tap for each tile column, one for the midpoint stage and one for the control region and SRAMs. The farthest sinks at the west end lie about 920 um of wire from the clock port. Repeated M6 wire costs about 0.39 ps/um at the slow corner, so the west sinks see about 510 to 535 ps. Every flop is therefore balanced to one target latency of about 520 ps at SS, against the specification's 595 ps and a skew of at most 100 ps. The tile's own insertion delay is at most 170 ps, and the top delivers ``clk`` to each tile's clock pin early by that delay, read from the tile's timing model. Hold at the SRAM inputs is met by clocking the macros slightly early within the skew limit.
 
 The static IR-drop limit of 3% per rail is shared as 1% inside the tile and 2% in the top's grid, because the drops add. The tile's grid ends in M6 straps, which are its supply pins. The top joins them from M7 and carries power on an M8 and M9 mesh (Floorplan).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 129989a. The runs that followed it (routing of both levels, flat timing, scan shift, coverage of 99.85% of lines and 99.86% of branches, and the mutants of sign-off's draw) called for no further RTL change. A later change needs a reason from a report, a review finding or a failing test, and is recorded with it.

@@ -20,3 +20,6 @@ oei_top_place_4,top,detail_place,108.66,0,15.84,,,,48115,80b3f81,"real netlist (
 oei_top_final_2,top,final,20.03,0,24.01,0,0,,54939,4af7ed3 (netlist of 3f62a93),"first route of the real netlist to GDS; flat timing: setup +13.6 ps and hold +24.0 ps at SS, hold -25.3 ps at FF (load unit inputs); clk 551.3 to 636.2 ps at SS, skew 84.9 ps; scan shift of all 24 chains passed"
 oei_top_cts_3,top,cts,60.2,,24.7,,,,,stage estimate on the placement of 4af7ed3,"wide trunk rule, drivers on the stage east of them, ICGx3 SLVT gates, own SRAM taps: estimate 480 to 557 ps, skew 77 ps (was 615 to 727 ps, 112 ps)"
 oei_top_final_3,top,final,41.61,0,61.58,0,0,,54706,4b2d173 (RTL of 129989a),"flat timing: setup +43.9 ps, hold +34.4 ps at SS, hold +5.4 ps at FF in both modes; clk 454.0 to 538.8 ps at SS (skew 84.8 ps), 293.9 to 378.1 ps at FF; accumulator loop +85.6 ps in all 14 tiles; scan shift of all 24 chains passed; SLVT 19.0%"
+oei_top_signoff_1,top,signoff,30.9,,-19.1,,,,,bf181e4 (layout of oei_top_final_3),"whole run stopped in drc after 45 of 584 windows; 20 checks passed; electrical failed (test_mode slew 8.1 ns at the tiles), slack failed (hold at FF on 324 input-port ends), lvs wells open as a tool item"
+oei_top_final_4,top,final,42.24,0,58.01,0,0,,54778,7612214 (RTL of 129989a),"flat timing: setup +42.2 ps and hold +34.4 ps at SS, hold -2.6 ps at FF; clk 448.9 to 539.5 ps at SS (skew 90.6 ps); accumulator loop +85.6 ps in all tiles; scan shift of all 24 chains; SLVT 16.0%"
+oei_top_signoff_2,top,signoff,42.0,,-28.3,,0,7443,54778,7612214,"every check but drc: 17 passed; slack (hold -28.3 ps at FF on 8 scan-input ends) and electrical (12 pins over 0.32 ns, worst 0.743 ns at the clock gates' test enable) fail, lvs wells open as a tool item; IR 1.29%; clock latency 487.0 ps, skew 88.9 ps"
