@@ -38,7 +38,7 @@ Tile
      - none: it re-clocks stages 3 to 5 with stage-2 values that are held anyway, and those stages are read only when an operation writes back. This is argued, not proved.
      - survives
 
-Result: TILE_MUTANTS
+Result in sign-off's draw: 29 of 30 caught, and 20 of 20 in control logic (``make ci`` in a clean clone at 7fd047d).
 
 Top
 ---
@@ -68,4 +68,4 @@ Top
 
 The top's first judged draw was invalid: the case files grew while that run was going, and 28 of its 50 mutant runs crashed on reading them, which counted as catches. Case files must not be regenerated during a sign-off run.
 
-Result: TOP_MUTANTS
+Result in sign-off's draw: 26 of 30 caught, and 14 of 20 in control logic, exactly at both bars (``make ci`` in a clean clone at 7fd047d). The six control survivors of that draw were not looked at: ``oei_seq`` 201 (the work-register wait for MUL and ADD stuck at 1), 364 (the lane-ready term of a pair beat stuck at 0), 649 (``job_start && !job_busy`` stuck at 0), and three more. They need tests, and until they have them the top's margin over the bar is nil.
