@@ -36,3 +36,5 @@ The layout of commit 7612214 (the flow after ``oei_top_signoff_1``: test control
 Flat timing of both levels on the same layout (``scripts/flat_timing.tcl``): setup +42.2 ps and hold +34.4 ps at SS, hold -2.6 ps at FF, ``clk`` 448.9 to 539.5 ps at SS with 90.6 ps of skew and 293.9 to 375.2 ps at FF with 81.3 ps, accumulator loop +85.6 ps in every tile. ``scripts/scan_shift`` shifts all 24 chains.
 
 Two further attempts on the open items were not kept. Design repair after the tree with the test constants lifted and a 20% slew margin cleared the slew misses, and taking the scan inputs 40 ps early too was meant to clear their hold, but in that run the route stage's own session read setup at -196.9 ps and hold at -545 ps on the load unit's port paths, so its port timing could not be trusted. An ECO stage on the routed database, in the same two-corner session, read the same kind of figures (956 hold misses, setup -225 ps) and was dropped. The cause, a difference in how the port budgets' mean clock arrival is taken in that session, was not found.
+
+A third attempt on the slew ran design repair at the end of the tree stage, after timing repair, with the test constants lifted, and marked the buffers it would put on the test enable so that later repairs keep them. It put none there: the enable is one OR2x2 at (251.3, 126.1) um driving the nine gates' SE pins from x = 97 to 617 um, and design repair leaves that net as it is with or without the constants. The run was stopped and the change taken back. The net needs buffers placed by a script of its own.
