@@ -130,7 +130,7 @@ Top
 Memories
 --------
 
-All SRAMs are kit macros behind the wrappers ``oei_sram_256x256`` and ``oei_sram_256x64``. Every macro output is registered before further logic. The pair tables and charge buffers do not follow this rule yet: their outputs pass a 2:1 buffer select and the sequencer's feed select before its feed register. The path meets the clock in the routed top (run ``oei_top_final_3``), and the deviation is listed as open. The macros' views are typical only, so they are timed with a 10% derate, and figures that rest on them are estimates.
+All SRAMs are kit macros behind the wrappers ``oei_sram_256x256`` and ``oei_sram_256x64``. Every macro output is registered before further logic. The pair tables and charge buffers do not follow this rule yet: their outputs pass a 2:1 buffer select and the sequencer's feed select before its feed register. The path meets the clock in the routed top (run ``oei_top_final_4``), and the deviation is listed as open. The macros' views are typical only, so they are timed with a 10% derate, and figures that rest on them are estimates.
 
 .. list-table::
    :header-rows: 1
