@@ -68,4 +68,25 @@ Top
 
 The top's first judged draw was invalid: the case files grew while that run was going, and 28 of its 50 mutant runs crashed on reading them, which counted as catches. Case files must not be regenerated during a sign-off run.
 
-Result in sign-off's draw: 26 of 30 caught, and 14 of 20 in control logic, exactly at both bars (``make ci`` in a clean clone at 7fd047d). The six control survivors of that draw were not looked at: ``oei_seq`` 201 (the work-register wait for MUL and ADD stuck at 1), 364 (the lane-ready term of a pair beat stuck at 0), 649 (``job_start && !job_busy`` stuck at 0), and three more. They need tests, and until they have them the top's margin over the bar is nil.
+Result in sign-off's draw: 26 of 30 caught, and 14 of 20 in control logic, exactly at both bars (``make ci`` in a clean clone at 7fd047d). The six control survivors of that draw were run on sign-off's own mutated netlist in the simulator, each with every run of the bench, and none changes a value at the ports. The bench was not changed for them, so the top stays exactly at both bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no port check catches it
+   * - ``oei_seq`` 201, the work-register wait for MUL and ADD stuck at 1 (lane 0)
+     - it can only hold a later read back, never let one through early; every result beat of every run came in the same cycle with and without it
+   * - ``oei_seq`` 364, the lane-ready term of a pair beat stuck at 0 (lane 1)
+     - a pair beat meets only a task's first micro-op, whose a source is always an operand register and is held back by the unmutated check; a probe found no cycle where the mutant would issue early
+   * - ``oei_seq`` 649, ``job_start && !job_busy`` stuck at 0 (``prepared_b`` only)
+     - ``running`` implies ``job_busy``, so that branch is idle at every start
+   * - ``oei_seq_element`` 447, ``phase_terms`` stuck at 1 (lane 1)
+     - in the netlist the mutated arm is the one ``phase_terms`` selects itself, so the mutant is equivalent
+   * - ``oei_seq`` 862, the ``acc_wait[2]`` update at a read-out start stuck at 0
+     - ``acc_wait`` was 0 at all 203 read-out starts of the bench, and reaches 0 before the next read-out of any job
+   * - ``oei_tile_regfile`` 92, the feed hit of work register 18 in tile 4 stuck at 0
+     - work feeds carry only addresses 0 and 4, so registers 8 to 47 are never fed
+
+The last four show logic that no input reaches (the work-feed decode above register 7, lane 1's operand check for pair beats, the ``acc_wait[2]`` decrement at a read-out start, the start condition of ``prepared_b``). The RTL is frozen, and these are listed for its owner rather than changed.
