@@ -11,11 +11,11 @@ TOP_TILE_GDS ?= $(TILE_DIR)/final.gds
 TOP_TILE_NETLIST ?= $(TILE_VIEWS)/oei_tile.v
 TOP_TILE_SPEF = $(TILE_VIEWS)/oei_tile_$(1).spef
 
-TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7_cts 8_global_route 9_detail_route
+TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7_cts 8_global_route 9_detail_route 9_eco
 TOP_ODB = $(TOP_DIR)/$(1).odb
 TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
 
-.PHONY: top-floorplan top-grid top-ir top-place top-cts top-global-route top-route top-final top-gds \
+.PHONY: top-floorplan top-grid top-ir top-place top-cts top-global-route top-route top-eco top-final top-gds \
 	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top
 
 top-floorplan: $(call TOP_ODB,2_pins)
@@ -31,6 +31,8 @@ top-cts: $(call TOP_ODB,7_cts)
 top-global-route: $(call TOP_ODB,8_global_route)
 
 top-route: $(call TOP_ODB,9_detail_route)
+
+top-eco: $(call TOP_ODB,9_eco)
 
 top-final: $(TOP_DIR)/final.def
 
@@ -82,8 +84,12 @@ $(call TOP_ODB,8_global_route): $(call content,$(TOP_FLOW)/route.tcl) $(call TOP
 $(call TOP_ODB,9_detail_route): $(call content,$(TOP_FLOW)/detail_route.tcl) $(call TOP_ODB,8_global_route) $(TOP_FLOW_INPUTS)
 	$(call run_pnr,$(call src,$<),$(TOP_DIR)/9_detail_route.log)
 
+# scripted ECO on the routed database: test-enable buffers, slew and hold repair, changed nets routed again
+$(call TOP_ODB,9_eco): $(call content,$(TOP_FLOW)/eco.tcl) $(call TOP_ODB,9_detail_route) $(TOP_FLOW_INPUTS)
+	$(call run_pnr,$(call src,$<),$(TOP_DIR)/9_eco.log)
+
 # the final stage writes the DEF, netlist and extracted parasitics together
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(call content,$(TOP_FLOW)/final.tcl) $(call TOP_ODB,9_detail_route) $(TOP_FLOW_INPUTS)
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(call content,$(TOP_FLOW)/final.tcl) $(call TOP_ODB,9_eco) $(TOP_FLOW_INPUTS)
 	$(call run_pnr,$(call src,$<),$(TOP_DIR)/10_final.log)
 
 # the fakeram macros have no drawn layout in the kit, so they stand as their LEF abstracts

@@ -3,7 +3,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/stage.tcl
 set_thread_count $::env(THREADS)
 source $flow_dir/libraries.tcl
-load_stage 9_detail_route 1
+load_stage 9_eco 1
 
 filler_placement $filler_cells
 global_connect
