@@ -21,17 +21,30 @@ $(TILE_NETLIST): $(call content,tools/synth.tcl constraints/oei_tile_func.sdc $(
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_tile $(@D) constraints/oei_tile_func.sdc -- $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	sh tools/hooks/synth_log.sh $(@D)/synth.log
 
-# the tile stays a black box, timed by its slow view once there is one, and placed
-# by the top's floorplan once that exists
-TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/1_floorplan.def
+# the tile stays a black box, timed by its slow view once there is one. With that view the top is
+# synthesized twice: a first pass without a floorplan gives the netlist on which the floorplan
+# places the tiles, SRAMs and regions, and the second pass reads that floorplan for its wire
+# estimates. The floorplan places only what its script fixes, so the second pass does not depend
+# on the first pass's gates
+TOP_PRE_NETLIST := $(SYNTH_DIR)/oei_top_pre/oei_top.v
+TOP_FLOORPLAN_DEF := $(TOP_DIR)_pre/1_floorplan.def
 TOP_SYNTH_VIEWS := $(wildcard $(TILE_VIEWS)/oei_tile_slow.lib)
-TOP_SYNTH_DEF := $(if $(TOP_SYNTH_VIEWS),$(wildcard $(TOP_FLOORPLAN_DEF)))
+TOP_SYNTH_DEF := $(if $(TOP_SYNTH_VIEWS),$(TOP_FLOORPLAN_DEF))
+TOP_SYNTH_INPUTS := $(call content,tools/synth.tcl constraints/oei_top_func.sdc $(TOP_RTL) design.json) $(TOP_SYNTH_VIEWS)
 
-$(TOP_NETLIST): $(call content,tools/synth.tcl constraints/oei_top_func.sdc $(TOP_RTL) design.json) $(TOP_SYNTH_VIEWS)
-	@mkdir -p $(@D)
-	SYNTH_BLACKBOX=oei_tile SYNTH_LEF="$(if $(TOP_SYNTH_VIEWS),$(TILE_VIEWS)/oei_tile.lef)" SYNTH_DEF="$(TOP_SYNTH_DEF)" \
-	  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(@D) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	sh tools/hooks/synth_log.sh $(@D)/synth.log $(TOP_SYNTH_TIMING)
+# synth_top OUT_DIR DEF
+define synth_top
+@mkdir -p $(1)
+SYNTH_BLACKBOX=oei_tile SYNTH_LEF="$(if $(TOP_SYNTH_VIEWS),$(TILE_VIEWS)/oei_tile.lef)" SYNTH_DEF="$(2)" \
+  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(1) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- $(TOP_RTL) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+sh tools/hooks/synth_log.sh $(1)/synth.log $(TOP_SYNTH_TIMING)
+endef
+
+$(TOP_PRE_NETLIST): $(TOP_SYNTH_INPUTS)
+	$(call synth_top,$(@D),)
+
+$(TOP_NETLIST): $(TOP_SYNTH_INPUTS) $(TOP_SYNTH_DEF)
+	$(call synth_top,$(@D),$(TOP_SYNTH_DEF))
 
 # tile layout stages, each from the checkpoint of the one before
 TILE_FLOW_INPUTS := $(call content,flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc)
