@@ -51,9 +51,18 @@ $(TOP_DIR)/%: export OEI_TOP_SHIFT_SDC = $(TOP_SHIFT_SDC)
 $(TOP_DIR)/%: export OEI_TILE_LEF = $(TOP_TILE_LEF)
 $(TOP_DIR)/%: export OEI_TILE_LIB = $(TOP_TILE_LIB)
 
-$(call TOP_ODB,1_floorplan): $(call content,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl) $(TOP_PNR_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_FLOW_INPUTS)
+# the netlist counts by its content, so a synthesis that gives the same netlist again redoes no stage
+$(call TOP_ODB,1_floorplan): $(call content,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_PNR_NETLIST)) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_FLOW_INPUTS)
 	@mkdir -p $(@D)/reports
 	$(call run_pnr,$(call src,$<),$(TOP_DIR)/1_floorplan.log)
+
+# the floorplan of the first synthesis pass, which the second pass reads (see the top's synthesis)
+$(TOP_FLOORPLAN_DEF): private THREADS := $(TOP_THREADS)
+$(TOP_FLOORPLAN_DEF): $(call content,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl) $(TOP_PRE_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_FLOW_INPUTS)
+	@mkdir -p $(@D)/reports
+	OEI_TOP_DIR=$(@D) OEI_TOP_NETLIST=$(TOP_PRE_NETLIST) OEI_TOP_SDC=$(TOP_SDC) OEI_TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+	  OEI_TILE_LEF=$(TOP_TILE_LEF) OEI_TILE_LIB=$(TOP_TILE_LIB) \
+	  $(call run_pnr,$(call src,$<),$(@D)/1_floorplan.log)
 
 $(call TOP_ODB,2_pins): $(call content,$(TOP_FLOW)/pins.tcl) $(call TOP_ODB,1_floorplan) $(TOP_FLOW_INPUTS)
 	$(call run_pnr,$(call src,$<),$(TOP_DIR)/2_pins.log)
@@ -140,4 +149,4 @@ top-images:
 	done
 
 clean-top:
-	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.log $(TOP_DIR)/reports $(TOP_DIR)/final.* $(TOP_DIR)/scan_shift
+	rm -rf $(TOP_DIR)_pre $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.log $(TOP_DIR)/reports $(TOP_DIR)/final.* $(TOP_DIR)/scan_shift
