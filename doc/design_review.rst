@@ -49,12 +49,12 @@ First review
      - With every tile input registered and every register in a chain, the register holding ``scan_en`` shifts on the first edge and can drop the tile out of shift.
      - medium
      - ``clk``, ``scan_en`` and ``test_mode`` drive the tile's logic unregistered and are timed in ``shift`` only.
-     - the scan shift simulation through every chain at the top level (``scripts/scan_shift``): all 24 chains shift on the routed netlists of both levels (run ``oei_top_final_4``)
+     - the scan shift simulation through every chain at the top level (``scripts/scan_shift``): all 24 chains shift on the routed netlists of both levels (run ``oei_top_eco_1``)
    * - DR-8
      - From the southeast clock entry to the west end is about 920 um of trunk. At about 0.39 ps/um the west sinks see 510 to 535 ps, not the 420 ps first given to the top, and a tree built with the platform's clock-wire estimate exceeds 595 ps on the trunk alone.
      - high
      - One target latency of about 520 ps for every flop, the tile's own insertion at most 170 ps, a trunk on M6 and M7 with strong buffers about every 150 um, built with that layer's RC.
-     - the flat-timing report of insertion delay and skew at every tile and at the top's flops (``scripts/flat_timing.tcl``): 448.9 to 539.5 ps and 90.6 ps of skew at SS over every flop of both levels (run ``oei_top_final_4``)
+     - the flat-timing report of insertion delay and skew at every tile and at the top's flops (``scripts/flat_timing.tcl``): 449.0 to 539.5 ps and 90.6 ps of skew at SS over every flop of both levels (run ``oei_top_eco_1``)
    * - DR-9
      - With the spine taking what the 4:1 ratio leaves, 14 tiles give a 24 um spine and 12 tiles about 2 um, against about 1,000 wires that cross it.
      - medium

@@ -290,7 +290,7 @@ Tiles get taps of their own, because a tile's pin must be early by the tile's in
 
 Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (178 ps). A tap that arrives early gets BUFx4 pad buffers beside it, each round filling 60% of its gap to the latest tap, until no tap is more than one pad delay early. An SRAM tap is balanced to 40 ps ahead of the latest tap, so that each macro is clocked early enough to meet its 50 ps hold without delay cells and within the skew limit.
 
-The figures below are from flat timing of the routed top (run ``oei_top_final_4``) on extracted parasitics, with the tiles' flops reached through their own trees.
+The figures below are from flat timing of the routed top after its ECO stage (run ``oei_top_eco_1``) on extracted parasitics, with the tiles' flops reached through their own trees. The ECO leaves the tree as it was: run ``oei_top_final_4``, before it, gave 448.9 ps for the earliest flop at SS and the same figures otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ The figures below are from flat timing of the routed top (run ``oei_top_final_4`
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 448.9
+     - 449.0
      - 539.5
      - 90.6
    * - FF

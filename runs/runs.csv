@@ -23,3 +23,5 @@ oei_top_final_3,top,final,41.61,0,61.58,0,0,,54706,4b2d173 (RTL of 129989a),"fla
 oei_top_signoff_1,top,signoff,30.9,,-19.1,,,,,bf181e4 (layout of oei_top_final_3),"whole run stopped in drc after 45 of 584 windows; 20 checks passed; electrical failed (test_mode slew 8.1 ns at the tiles), slack failed (hold at FF on 324 input-port ends), lvs wells open as a tool item"
 oei_top_final_4,top,final,42.24,0,58.01,0,0,,54778,7612214 (RTL of 129989a),"flat timing: setup +42.2 ps and hold +34.4 ps at SS, hold -2.6 ps at FF; clk 448.9 to 539.5 ps at SS (skew 90.6 ps); accumulator loop +85.6 ps in all tiles; scan shift of all 24 chains; SLVT 16.0%"
 oei_top_signoff_2,top,signoff,42.0,,-28.3,,0,7443,54778,7612214,"every check but drc: 17 passed; slack (hold -28.3 ps at FF on 8 scan-input ends) and electrical (12 pins over 0.32 ns, worst 0.743 ns at the clock gates' test enable) fail, lvs wells open as a tool item; IR 1.29%; clock latency 487.0 ps, skew 88.9 ps"
+oei_top_eco_1,top,final,42.47,0,22.51,0,0,,55259,0e32bb3 (RTL of 129989a),"ECO stage on the routed database: 7 test-enable buffers, 7 slew buffers, 467 hold buffers at FF (inputs 25 ps early, 12 ps margin); flat timing: setup +39.7 ps and hold +34.4 ps at SS, hold +10.2 ps at FF; clk 449.0 to 539.5 ps at SS (skew 90.6 ps); accumulator loop +85.6 ps in all tiles; scan shift of all 24 chains; SLVT 15.8%"
+oei_top_signoff_3,top,signoff,34.9,,18.5,,0,7481,55259,2b5c32f (layout of oei_top_eco_1),"whole run, sign-off 1.6d: SIGNOFF OPEN, 28 checks pass (drc on 584 windows in 53 min), lvs wells open as a tool item; IR 1.29%; clock latency 487.0 ps, skew 88.9 ps; mutants 26 of 30 and 14 of 20"
