@@ -1,4 +1,6 @@
 THREADS ?= 8
+# the klayout Python module is needed by the layout checks
+PYTHON_EXE ?= python3
 export THREADS
 
 SYNTH_DIR := build/synth
@@ -18,7 +20,7 @@ TILE_PLACED_DEF := $(TILE_DIR)/placed.def
 TOP_SYNTH_TIMING ?= report
 
 
-.PHONY: signoff xprop-check
+.PHONY: signoff xprop-check top-well-taps top-well-taps-test
 .PHONY: all synth-tile synth-top tile-floorplan tile-global-place tile-place tile-check-final \
 	tile-equiv tile-equiv-routed \
 	check-floorplan check-floorplan-test signoff-function signoff-early-tile signoff-early-top ci ci-targets clean-tile
@@ -91,7 +93,16 @@ signoff: tile-views
 	$(MAKE) xprop-check top-final top-gds
 	signoff run signoff/oei_top.toml
 	python3 scripts/vt_share.py --def $(TOP_DIR)/final.def --max 28
-	$(MAKE) top-flat-timing top-scan-shift
+	$(MAKE) top-flat-timing top-scan-shift top-well-taps top-well-taps-test
+
+# every n-well of the tile and of the top's own rows reaches a tap; this stands in for sign-off's
+# n-well item at the top, which counts the tiles' wells but not their taps
+top-well-taps: $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/well_taps.py --gds $< --cell oei_tile --cell oei_top --skip oei_tile
+
+# with the tile's taps deleted the same check must fail
+top-well-taps-test: $(TOP_DIR)/final.gds
+	$(PYTHON_EXE) scripts/well_taps.py --gds $< --cell oei_tile --self-test
 
 ci-targets:
 	@echo $(CI_TARGETS)
