@@ -58,7 +58,7 @@ Clocks
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh. The static drop inside the block was analysed with feed points at assumed bump positions on M9, ``VDD`` at (12.5 + 50i, 12.5 + 50j) um and ``VSS`` at (50 + 50i, 37.5 + 50j) um from the block's origin, with the specification's macro powers of 4.0 mW for each 256x256 macro and 1.2 mW for each 256x64 macro. Sign-off read a worst drop of 1.29% (9.0 mV) on the final layout (run ``oei_top_signoff_2``). The chip's bump map must place a pad over each of these points, or the drop must be analysed again. Sign-off feeds each rail at three points, 6 um apart, on the M9 strap of its net that each 16 um pad covers (VDD straps centred at 14.66 + 25k um, VSS straps at 27.16 + 25k um), which ``scripts/bump_sources.py`` writes into ``signoff/oei_top.bumps.toml`` from the same figures. The specification's 3% per rail is shared as 1% inside the tile and 2% in the top's grid.
+The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh. The static drop inside the block was analysed with feed points at assumed bump positions on M9, ``VDD`` at (12.5 + 50i, 12.5 + 50j) um and ``VSS`` at (50 + 50i, 37.5 + 50j) um from the block's origin, with the specification's macro powers of 4.0 mW for each 256x256 macro and 1.2 mW for each 256x64 macro. Sign-off read a worst drop of 1.29% (9.0 mV) on the final layout (runs ``oei_top_signoff_2`` and, after the ECO stage, ``oei_top_signoff_3``). The chip's bump map must place a pad over each of these points, or the drop must be analysed again. Sign-off feeds each rail at three points, 6 um apart, on the M9 strap of its net that each 16 um pad covers (VDD straps centred at 14.66 + 25k um, VSS straps at 27.16 + 25k um), which ``scripts/bump_sources.py`` writes into ``signoff/oei_top.bumps.toml`` from the same figures. The specification's 3% per rail is shared as 1% inside the tile and 2% in the top's grid.
 
 Test
 ----
