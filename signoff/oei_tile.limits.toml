@@ -20,3 +20,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# tile outline at the specification's 58% utilization: the core that the placed
+# standard cells fill to between 57% and 59%, with its 2.16 um core margin
+[[goal]]
+figure = "die_area_um2"
+min = 12050.0
+max = 12450.0

@@ -72,3 +72,9 @@ min = 15.0
 [[goal]]
 figure = "bench_boys_latency_max"
 max = 10
+
+# top outline: the 4:1 rectangle that two rows of seven tiles at their 58%
+# outline, the spine and the SRAM field at the west end give
+[[goal]]
+figure = "die_area_um2"
+max = 290000.0
