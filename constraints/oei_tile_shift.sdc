@@ -11,9 +11,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode holds scan enable high for the whole pattern load
-set_case_analysis 1 [get_ports scan_en]
-# test mode opens every clock gate during shift
+# scan_en is left free, so its tree is timed to every scan flop and clock gate at the shift
+# rate, from its port budget below, for both the shift and the capture edge
+# test_mode is static for a whole test session and is set before the first shift, so it is
+# held here; it opens every clock gate during shift
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

@@ -20,9 +20,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 
-# shift mode holds scan enable high for the whole pattern load
-set_case_analysis 1 [get_ports scan_en]
-# test mode bypasses the reset synchronizers and opens every clock gate during shift
+# scan_en is left free, so its tree is timed to every scan flop, clock gate and tile at the shift
+# rate, from its port budget below, for both the shift and the capture edge
+# test_mode is static for a whole test session and is set before the first shift, so it is
+# held here; it bypasses the reset synchronizers and opens every clock gate
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -57,6 +58,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set_input_delay {*}$core_outside -max 4000 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rst_n scan_en test_mode}]
 
+# scan enable reaches both domains, so it carries the same budget against apb_clk
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
 # scan chains 0 to 22 run on clk, chain 23 on apb_clk
 set core_scan_in {}
 set core_scan_out {}
@@ -78,6 +83,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # status returns by the same handshake and takes the same one-cycle bound
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+# scan enable carries a budget against each clock above, so each of its launches also reaches the
+# other domain; it must settle at every flop of either domain within one shift cycle, which replaces
+# the crossings' one-cycle bound of the core clock for it
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
 # hold has no meaning between asynchronous clocks, the synchronizers absorb any arrival
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # as above, in the other direction

@@ -256,7 +256,7 @@ The die is fed through bumps on M9, on a 50 um grid for each rail. VDD bumps sta
 Clock trunk
 -----------
 
-``clk`` enters at the southeast corner and runs north through the edge margin to the first trunk stage, 4 um inside the east end of the spine at its middle height. From there the trunk runs west along the spine in ten equal stages of 106.9 um, each an INVx13 SLVT, and its last stage stands in the middle of the west region (x = 103.25 um). The trunk nets reach no register, so the router keeps them on M6 and M7, with a rule of 0.16 um width and 0.072 um spacing. M6 and M7 list widths of 0.032, 0.16 and 0.288 um, and an earlier rule of twice the default width, which is not among them, was routed at the default width. The port's own short net keeps the default width, because a wide wire into the M7 pin at the corner broke the rule that M7 shapes be rectangles.
+``clk`` enters at the southeast corner and runs north through the edge margin to the first trunk stage, 4 um inside the east end of the spine at its middle height. From there the trunk runs west along the spine in ten equal stages of 106.9 um, each an INVx13 SLVT, and its last stage stands in the middle of the west region (x = 103.25 um). The trunk nets reach no register, so the router keeps them on M6 and M7, at the default width and twice the default spacing (0.072 um). A trunk of 0.16 um width was routed before. Sign-off's extraction prices every wire at the one width that the kit's extraction rules list for its layer, so it read that trunk at five times the resistance per micron that the router gave it, and the tree had been balanced on figures that sign-off did not see.
 
 Taps and drivers hang on the trunk stage just east of them, so that no branch runs back east along the trunk. A tap on an odd number of inverters is an INVx13 and one on an even number a BUFx16f, so every tap drives the true clock.
 

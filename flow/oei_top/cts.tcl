@@ -75,13 +75,12 @@ for {set k 0} {$k < [llength $trunk]} {incr k} {
   dict set inverted clk_trunk_net_$k [expr {$k % 2 == 0}]
 }
 
-# a wide trunk must take a width that M6 and M7 list (0.032, 0.16, 0.288 um and up).
-# a rule of twice the default width, which they do not list, was routed at the default width
-# the port's own short net keeps the default width: a wide wire into the M7 pin at the corner
-# broke the rule that M7 shapes be plain rectangles
-create_ndr -name clock_trunk_wide -width [list M6:M7 $clock_trunk_width] -spacing [list M6:M7 $clock_trunk_spacing]
+# the trunk keeps the default width at double spacing. Sign-off's extraction prices every wire at
+# its layer's one rule width, so a 0.16 um trunk read five times the resistance there that this
+# flow gave it, and the tree was balanced on figures sign-off did not see
+create_ndr -name clock_trunk_spaced -spacing [list M6:M7 $clock_trunk_spacing]
 foreach net [dict keys $inverted] {
-  assign_ndr -ndr clock_trunk_wide -net $net
+  assign_ndr -ndr clock_trunk_spaced -net $net
 }
 
 # a driver hangs on the stage east of it, so that no branch runs back east along the trunk

@@ -8,7 +8,8 @@ set_thread_count $::env(THREADS)
 set hold_corners 1
 source $flow_dir/libraries.tcl
 # func mode alone: the shift scenes beside it made port paths read wrong in earlier ECO sessions,
-# and every hold end of shift mode is timed in func mode too (the scan inputs included)
+# and every hold end of shift mode is timed in func mode too (the scan inputs included, and the
+# scan enable once its constant is lifted below)
 set eco_corners [dict keys $corner_tags]
 unset corner_tags
 
@@ -17,12 +18,13 @@ set eco_enable_step 100.0
 # sinks of the test enable further apart than this in x are fed by separate buffers, in um
 set eco_enable_gap 60.0
 set eco_enable_buffer BUFx4_ASAP7_75t_R
-# the input ports' hold paths read about 28 ps longer here than in sign-off's sessions, and
-# register paths about 10 ps longer, on the same layout: sign-off's extraction gives the wide
-# clock trunk more resistance and less capacitance than this flow's (runs/oei_top_eco_1.rst).
-# For hold repair alone, inputs are taken this much earlier, and every end keeps this margin, in ps
-set eco_port_hold_lead 25
-set eco_hold_margin 12
+# the correlation of this flow's extraction with sign-off's on the default-width trunk read the
+# ports' hold ends near failing up to 3.9 ps optimistic here and register ends up to 5.4 ps. For
+# hold repair alone, inputs are taken this much earlier, every end keeps this margin, and no
+# buffer may leave a setup end below the setup margin, in ps
+set eco_port_hold_lead 5
+set eco_hold_margin 8
+set eco_setup_margin 15
 # the cells' own limit in the kit's Liberty, in ps
 set eco_slew_limit 320
 set eco_slew_margin 20
@@ -125,6 +127,10 @@ foreach net $enable_nets {
 }
 puts "test enable: $eco_buffers buffers on [llength $enable_nets] nets"
 
+# scan_en is freed from its constant, so that its tree's slews and hold ends, which shift mode
+# times, are repaired in this func-mode session too
+unset_case_analysis [get_ports scan_en]
+
 # slews that routing left within the margin of the limit: a buffer halfway along the wire to each
 # such pin. Design repair is not used here: on the routed top it rebuffers some 5,000 nets by the
 # tiles' pins, which no limit asks for
@@ -152,12 +158,12 @@ foreach pin $slew_pins {
 puts "slew repair: [llength $slew_pins] pins"
 
 # hold at the fast corner, with setup kept at the slow one
-set core_inputs [get_ports {load_valid load_data* load_first load_last res_ready}]
+set core_inputs [get_ports {load_valid load_data* load_first load_last res_ready scan_en}]
 for {set k 0} {$k < 23} {incr k} {
   lappend core_inputs [get_ports "scan_in\[$k\]"]
 }
 set_input_delay {*}[at_mean_arrival clk] -min -$eco_port_hold_lead $core_inputs
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 join_regions
 detailed_placement

@@ -23,8 +23,11 @@ repair_timing -setup -setup_margin $route_setup_margin
 foreach mode {func shift} {
   set_mode $mode
   set_input_delay {*}[at_mean_arrival clk] -min -$route_port_hold_lead \
-    [get_ports {load_valid load_data* load_first load_last res_ready}]
+    [get_ports {load_valid load_data* load_first load_last res_ready scan_en}]
 }
+# shift mode times scan_en against apb_clk as well
+set_mode shift
+set_input_delay {*}[at_mean_arrival apb_clk] -min -$route_port_hold_lead -add_delay [get_ports scan_en]
 set_mode func
 repair_timing -hold -hold_margin $route_hold_margin
 join_regions

@@ -94,13 +94,11 @@ set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 # an inverter stage is half a buffer's delay, and taps on odd segments invert back.
 # on a default-width trunk a stage is mostly the wire's resistance into the next input, so a
-# mid-size inverter at short steps beat CKINVDCx20 (61 ps off the latest tap). the wide trunk
-# rule below has not been tried with a larger cell at a longer step
+# mid-size inverter at short steps beat CKINVDCx20 (61 ps off the latest tap)
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_trunk_step 120.0
 set clock_trunk_inset 4.0
-# wires wider than 0.032 um keep 0.072 um apart
-set clock_trunk_width 0.16
+# twice the default spacing
 set clock_trunk_spacing 0.072
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_inverter INVx13_ASAP7_75t_SL
@@ -124,10 +122,12 @@ set cts_setup_margin 20
 set route_setup_margin 10
 # extracted hold at FF came 25 ps below the global-route estimate at the load unit's input registers
 set route_hold_margin 30
-# sign-off read the hold of paths from the input ports up to 19 ps short, where this stage met 30 ps;
-# their budgets count from the mean clock arrival, which differs between the two. For hold repair
-# alone these ports are taken to arrive this much before their budget
-set route_port_hold_lead 40
+# the input ports' budgets count from the mean clock arrival, which moves between the estimate
+# and the extracted tree. For hold repair alone these ports are taken to arrive this much before
+# their budget. With the trunk at twice the default width, sign-off read the port paths 19 ps short
+# where this stage met 30 ps and a lead of 40 ps was needed; at the default width both extractions
+# agree on the trunk
+set route_port_hold_lead 10
 
 # routing
 set min_route_layer M2
