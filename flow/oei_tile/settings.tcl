@@ -1,6 +1,9 @@
 # design and inputs
 set design oei_tile
 set build_dir build/oei_tile
+if {[info exists ::env(OEI_TILE_DIR)]} {
+  set build_dir $::env(OEI_TILE_DIR)
+}
 set netlist build/synth/oei_tile/oei_tile.v
 set sdc constraints/oei_tile_func.sdc
 set threads 8

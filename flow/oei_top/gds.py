@@ -5,6 +5,50 @@ import sys
 import klayout.db as db
 
 
+def same_drawing(layout, first, second):
+    # the DEF reader draws a via as polygons where a library has boxes, so shapes are compared as areas
+    numbers = {}
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        numbers.setdefault((info.layer, info.datatype), []).append(layer)
+    for layers in numbers.values():
+        areas = [db.Region(), db.Region()]
+        labels = [set(), set()]
+        for side, cell in enumerate((first, second)):
+            for layer in layers:
+                for shape in cell.shapes(layer).each():
+                    if shape.is_text():
+                        labels[side].add((shape.text_string, str(shape.text_pos)))
+                    else:
+                        areas[side].insert(shape.polygon)
+        if labels[0] != labels[1] or not (areas[0] ^ areas[1]).is_empty():
+            return False
+    children = [sorted((layout.cell(inst.cell_index).name, str(inst.cplx_trans)) for inst in cell.each_inst())
+                for cell in (first, second)]
+    return children[0] == children[1]
+
+
+def fold_copies(layout):
+    """Second copies of a library cell (NAME$1) are replaced by the first, so every cell keeps its name."""
+    copies = {}
+    for cell in layout.each_cell():
+        base, mark, suffix = cell.name.rpartition("$")
+        if mark and suffix.isdigit() and layout.cell(base) is not None:
+            copies[cell.cell_index()] = layout.cell(base).cell_index()
+    # a copy must equal its first cell; only then is it folded
+    unequal = sorted(layout.cell(copy).name for copy, original in copies.items()
+                     if not same_drawing(layout, layout.cell(copy), layout.cell(original)))
+    if unequal:
+        return unequal
+    for cell in layout.each_cell():
+        moved = [inst for inst in cell.each_inst() if inst.cell_index in copies]
+        for inst in moved:
+            inst.cell_index = copies[inst.cell_index]
+    for copy in copies:
+        layout.delete_cell(copy)
+    return []
+
+
 def main():
     parser = argparse.ArgumentParser(description="merge the top's DEF with the layouts of its cells and blocks")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -41,6 +85,9 @@ def main():
         sys.exit("gds: no top cell %s in %s" % (args.top, args.def_file))
 
     # a cell drawn in two libraries comes in twice, the second copy named with a $ suffix
+    unequal = fold_copies(layout)
+    if unequal:
+        sys.exit("gds: %d cells are drawn differently in two libraries: %s" % (len(unequal), " ".join(unequal[:10])))
     drawn = {cell.name for library in libraries for cell in library.each_cell()}
     used = {layout.cell(index).name for index in top.called_cells()}
     faults = []
