@@ -49,7 +49,8 @@ $(TOP_NETLIST): $(TOP_SYNTH_INPUTS) $(TOP_SYNTH_DEF)
 # tile layout stages, each from the checkpoint of the one before
 TILE_FLOW_INPUTS := $(call content,flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc)
 
-$(TILE_DIR)/1_floorplan.odb: $(call content,flow/oei_tile/1_floorplan.tcl flow/oei_tile/scan.tcl) $(TILE_NETLIST) $(TILE_FLOW_INPUTS)
+# the netlist counts by its content, as at the top
+$(TILE_DIR)/1_floorplan.odb: $(call content,flow/oei_tile/1_floorplan.tcl flow/oei_tile/scan.tcl $(TILE_NETLIST)) $(TILE_FLOW_INPUTS)
 	@mkdir -p $(@D)
 	$(call run_pnr,$(call src,$<),$(TILE_DIR)/1_floorplan.log)
 
