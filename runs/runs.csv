@@ -25,3 +25,8 @@ oei_top_final_4,top,final,42.24,0,58.01,0,0,,54778,7612214 (RTL of 129989a),"fla
 oei_top_signoff_2,top,signoff,42.0,,-28.3,,0,7443,54778,7612214,"every check but drc: 17 passed; slack (hold -28.3 ps at FF on 8 scan-input ends) and electrical (12 pins over 0.32 ns, worst 0.743 ns at the clock gates' test enable) fail, lvs wells open as a tool item; IR 1.29%; clock latency 487.0 ps, skew 88.9 ps"
 oei_top_eco_1,top,final,42.47,0,22.51,0,0,,55259,0e32bb3 (RTL of 129989a),"ECO stage on the routed database: 7 test-enable buffers, 7 slew buffers, 467 hold buffers at FF (inputs 25 ps early, 12 ps margin); flat timing: setup +39.7 ps and hold +34.4 ps at SS, hold +10.2 ps at FF; clk 449.0 to 539.5 ps at SS (skew 90.6 ps); accumulator loop +85.6 ps in all tiles; scan shift of all 24 chains; SLVT 15.8%"
 oei_top_signoff_3,top,signoff,34.9,,18.5,,0,7481,55259,2b5c32f (layout of oei_top_eco_1),"whole run, sign-off 1.6d: SIGNOFF OPEN, 28 checks pass (drc on 584 windows in 53 min), lvs wells open as a tool item; IR 1.29%; clock latency 487.0 ps, skew 88.9 ps; mutants 26 of 30 and 14 of 20"
+oei_tile_final_8,tile,final,31.00,0,10.24,0,0,6592,37213,84493f5 (flow of 4f7fab9),"scan_en free in shift mode; front half identical to oei_tile_final_7; sign-off timing group passes (30 of 30 slack items); drc draws --seed 2 and 3 pass (36 of 132 windows each)"
+oei_top_final_5,top,final,,,,,0,,,uncommitted on 2670ff8,"scan_en timed in shift, 0.16 um trunk; sign-off timing: slack passes, electrical fails on 25 SE pins of u_boys_server at 358 ps (the ECO's func session held scan_en constant)"
+oei_top_final_6,top,final,4.63,0,25.59,0,0,,,uncommitted on 2670ff8,"trunk at the default width with double spacing, ECO lead 10 / margin 12 ps; sign-off timing: setup +5.6 ps (res_ready to u_result), hold +24.3 ps; constrained and exceptions fail on the scan_en false paths; correlation table within 3.9 ps on port hold"
+oei_top_eco_2,top,final,13.76,0,25.59,0,0,,55991,uncommitted on 2670ff8,"ECO lead 5 / margin 8 ps, setup kept above 15 ps: 27 hold buffers; sign-off timing: setup +16.9 ps, hold +24.3 ps, latency 503.0 ps, skew 71.0 ps; constrained and exceptions fail on the scan_en false paths"
+oei_top_final_7,top,final,13.76,0,25.59,0,0,7390,55991,84493f5 (flow of 4f7fab9),"scan_en bounded by set_max_delay; every stage identical to oei_top_eco_2; flat timing: setup +20.1 ps, hold +33.6/+10.2 ps (SS/FF); clk 482.1 to 580.4 ps at SS (skew 98.2 ps), 318.6 to 443.9 ps at FF (skew 125.3 ps); accumulator loop +31.0 ps; SLVT 20.5%; 24 chains shift"
