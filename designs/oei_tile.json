@@ -39,7 +39,10 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+part=main",
-      "+part=saturate"
+      "+part=saturate",
+      "+test=sources",
+      "+test=arith",
+      "+test=modes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,9 +62,12 @@ Top
    * - ``oei_seq.sv``: ``split_age`` saturation inverted
      - none: it blocks the west feed for one more cycle after each ``SPLIT`` and changes no value, and the bench has no fixed cycle reference against the model
      - survives
-   * - ``oei_fadd`` leading-zero count in tile 13, Boys server ``read_valid`` reset
-     - none yet; the second looks unobservable at the ports, like ``split_2``
-     - survive
+   * - ``oei_fadd_lzc.sv`` in tile 13: bit 1 of the count for a leading one 36 to 39 places down inverted
+     - none in the top's bench. The tile's ``test=arith`` cancels to every depth. The top needs ``mp_cancel`` of the third draw's table below (pair 13).
+     - survives
+   * - ``oei_boys_server.sv``: reset value of ``read_valid``
+     - none: after a reset the server sends one row of beats to the tile named by the unreset ``read_tile``, and every landing buffer is read only after the row of its own ``SPLIT`` has landed. This is argued, not proved.
+     - survives
 
 The top's first judged draw was invalid: the case files grew while that run was going, and 28 of its 50 mutant runs crashed on reading them, which counted as catches. Case files must not be regenerated during a sign-off run.
 
@@ -89,4 +92,247 @@ Result in sign-off's draw: 26 of 30 caught, and 14 of 20 in control logic, exact
    * - ``oei_tile_regfile`` 92, the feed hit of work register 18 in tile 4 stuck at 0
      - work feeds carry only addresses 0 and 4, so registers 8 to 47 are never fed
 
-The last four show logic that no input reaches (the work-feed decode above register 7, lane 1's operand check for pair beats, the ``acc_wait[2]`` decrement at a read-out start, the start condition of ``prepared_b``). The RTL is frozen, and these are listed for its owner rather than changed.
+Three of the last four show logic that no input reaches (the work-feed decode above register 7, lane 1's operand check for pair beats, the start condition of ``prepared_b``). The RTL is frozen, and these are listed for its owner rather than changed. The ``acc_wait[2]`` update is reached after all, by an overlap (p|p) job that no bench runs. The third draw at the top holds the same mutant, and its table below gives the test.
+
+Further draws
+-------------
+
+Sign-off's ``--seed`` gives other draws from the same RTL. Seeds 2 and 3 were run at both levels. The tile's bench was given three directed runs for their survivors, and both draws were run again with them. The top's bench is not changed here, so each top survivor is answered with the stimulus and check that a test needs, or with the reason that no input reaches it. None of the proposed top tests has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 12 12 12 12
+
+   * - Level
+     - Seed
+     - Commit
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - tile
+     - 2
+     - 2670ff8 before, 84493f5 with uncommitted bench changes after
+     - 22 of 30
+     - 29 of 30
+     - 18 of 20
+     - 19 of 20
+   * - tile
+     - 3
+     - 2670ff8 before, 84493f5 with uncommitted bench changes after
+     - 25 of 30
+     - 30 of 30
+     - 18 of 20
+     - 19 of 20
+   * - top
+     - 2
+     - 2670ff8
+     - 21 of 30
+     - not run again
+     - 15 of 20
+     - not run again
+   * - top
+     - 3
+     - 2670ff8
+     - 23 of 30
+     - not run again
+     - 14 of 20
+     - not run again
+
+The RTL is the same at both commits. Both top draws fail the bar of 26 for all modules, and the third is exactly at the control bar.
+
+Directed runs of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs ``+test=sources``, ``+test=arith`` and ``+test=modes`` drive the tile from the bench itself, with no case files, and check every read-out and Boys request against values worked out in the bench. A register is seen by an ``ACC`` into a cleared accumulator at a window where it lands exactly, and a result whose bit pattern matters (a NaN, an infinity, a signed zero) is first passed through ``RSQ``, which maps every pattern to a number. Every field that a micro-op does not use carries a live value and names the tile for read-out, and between steps the micro-op and feed pins hold live values without valid. A read-out or request that no step asked for fails the run. With them, sign-off's bench, coverage and gate-level checks pass at 84493f5 with the uncommitted bench changes: all five runs take 1.3 seconds in RTL, cover 433 of 433 lines and 133 of 133 branches, and pass on the synthesized and final netlists from every start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Stimulus
+   * - ``test=sources``
+     - Every operand, work and landing register is filled twice, with beats and addresses in either order and work beats at every address from 0 to 47. Each beat is followed by the same beat for another tile and again without valid. Every source is then read through port a (``ACC``) and through port b (``0 + b``).
+   * - ``test=arith``
+     - ``SUB`` cancels to every depth from 2\ :sup:`-1` to 2\ :sup:`-53`, in both orders, with and without a trailing one. ``SPLIT`` leaves remainders with their leading one at every bit from 2\ :sup:`-56` to 2\ :sup:`-4`, of both signs, and is also taken at the ends of the grid, at the top of each binade and off the grid, with the select flag seen through ``SEL``. ``MUL``, ``ADD``, ``SUB`` and ``MAX`` take infinities, NaNs with a single fraction bit, zeros, overflow and underflow on both ports.
+   * - ``test=modes``
+     - A reset is applied with a ``SPLIT`` and a read-out of the tile on the micro-op pins and a beat on the feed pins, all without valid, and the window, lanes, select flags and accumulators are checked after it. Then ``test_mode`` is held high for 12 cycles with fixed feed pins, after which every source must hold what the open clock gates loaded.
+
+Tile, seed 2
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Survivor
+     - Test
+     - Result
+   * - ``oei_fmul.sv:36``: ``inf`` stuck at 0
+     - ``test=arith``, +Inf x 2\ :sup:`-1000`
+     - caught
+   * - ``oei_fadd_lzc.sv:22``: the found bit of position 52 inverted in the merge of the count
+     - ``test=arith``, (1 + 2\ :sup:`-52`) - 1
+     - caught
+   * - ``oei_tile_decode.sv:27``: port b's select of source 38 (work register 22) compares with 46
+     - ``test=sources``, work register 22 through port b
+     - caught
+   * - ``oei_tile.sv:124``: ``issue_special`` stuck at 1 in the enable of the operand registers
+     - none: the operand registers then load in every cycle, but every consumer takes them only in the cycle after an issue, when both designs have loaded the same value. This is argued, not proved.
+     - survives
+   * - ``oei_tile_special.sv:232``: leading-zero count of bit 8 made 45
+     - ``test=arith``, ``SPLIT`` of 1 + 2\ :sup:`-48`
+     - caught
+   * - ``oei_tile_regfile.sv:118``: ``feed_beat_q[0]`` stuck at 1 in the enable of buffer 1, beat 1
+     - ``test=sources``, buffer 1 filled with beats 2, 1, 0
+     - caught
+   * - ``oei_tile_regfile.sv:82``: ``feed_kind == FEED_WORK`` inverted for address 17
+     - ``test=sources``, a work beat at address 17
+     - caught
+   * - ``oei_tile_special.sv:232``: bit 1 of the leading-zero count inverted for a leading one at bits 0 to 6
+     - ``test=arith``, ``SPLIT`` of 1/8 + 2\ :sup:`-55`
+     - caught
+   * - ``oei_tile.sv:75``: reset value of ``uop_valid_q``
+     - ``test=modes``, the reset with a live micro-op
+     - caught
+   * - ``oei_tile_special.sv:122``: ``valid_2`` stuck at 1
+     - none, as in the first draw
+     - survives
+
+Tile, seed 3
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 40 15
+
+   * - Survivor
+     - Test
+     - Result
+   * - ``oei_fadd.sv:89``: ``inf_q2`` stuck at 0
+     - ``test=arith``, +Inf + (-1.5 x 2\ :sup:`1023`)
+     - caught
+   * - ``oei_fmul.sv:31``: ``~(|a[51:0])`` stuck at 0 in ``inf_a``
+     - ``test=arith``, +Inf x 2\ :sup:`-1000`
+     - caught
+   * - ``oei_icg.sv:8``: ``test_en`` stuck at 0 at the clock gate of work register 39
+     - ``test=modes``, the cycles with ``test_mode`` high
+     - caught
+   * - ``oei_tile_special.sv:55``: ``b[21]`` stuck at 0 in ``b_nan``
+     - ``test=arith``, ``MAX`` of 1 and a NaN with fraction bit 21 alone
+     - caught
+   * - ``oei_tile_special.sv:232``: ``magnitude_3[28]`` stuck at 0 in the leading-zero count
+     - ``test=arith``, ``SPLIT`` of 1 + 2\ :sup:`-28`
+     - caught
+   * - ``oei_tile_special.sv:122``: ``valid_2`` stuck at 1
+     - none, as in the first draw
+     - survives
+   * - ``oei_tile.sv:122``: ``red_en`` stuck at 1 in ``issue_read``
+     - every directed run, whose micro-ops name the tile for read-out with ``red_en`` low
+     - caught
+
+Top, seed 2
+~~~~~~~~~~~
+
+Tiles are named by their index. Pair ``p`` of an overlap, kinetic or multipole job is computed in tile ``p mod 14``, and charge ``c`` of a nuclear job in tile ``c mod 14``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Survivor
+     - Stimulus and check, or reason
+     - Status
+   * - ``oei_tile_special.sv:56``, tile 8: ``b[19]`` stuck at 1 in ``both_zero``
+     - It changes only ``MAX(-0, +0)``. The one ``MAX`` of any program is entry 10 of the Boys program, whose b is the constant 31.9375, so no input reaches it. The tile's ``test=arith`` covers ``MAX`` of zeros.
+     - unreachable, argued
+   * - ``oei_seq_pair_index.sv:41``, lane 0, x: key 4 mismatched for ``start``
+     - Key 4 has a program of length 0, whose start is never read.
+     - unreachable, argued
+   * - ``oei_tile_decode.sv:27``, tile 12: port a's select of constant 15 (source 111) compares with 103
+     - Port a never reads source 103 or 111: the Boys program reads constants 96 and 99 there, the direction and factor programs none, and the element sources are registers or constant 97.
+     - unreachable, argued
+   * - ``oei_seq.sv:201``, lane 1: ``head_op[3]`` inverted in ``op == OP_SPLIT`` of the work-register wait
+     - The element programs hold only ``MUL``, ``ADD``, ``SUB`` and ``ACC``, and no opcode 13 exists, so the term is 0 with and without the mutant.
+     - unreachable, argued
+   * - ``oei_fadd_lzc.sv:21``, tile 9: the found bit of positions 48 to 51 stuck at 1
+     - It sets the found bit of positions 48 to 55, below which only the eight zero pad bits lie, so the count changes only for a zero sum, which is packed as zero anyway.
+     - equivalent, argued
+   * - ``oei_seq_element.sv:349``, lane 0: ``term[0]`` stuck at 0 in ``term + 2'd1``
+     - ``term_count`` is 1 or 3, and the mutant changes ``next_last`` only for a count of 2 or 4.
+     - unreachable, argued
+   * - ``oei_sram_256x256.sv:10``, charge buffer 0: ``ce`` stuck at 1
+     - The buffer then reads in every cycle, but its data is taken only in the cycle after a real read, before the next read changes it.
+     - unobservable, argued
+   * - ``oei_icg.sv:8``, tile 1: clock of the gate of landing buffer 0, beat 1, inverted
+     - The beat is then written half a cycle early with the same data. The sequencer reads a landing buffer only after all beats of its row have landed.
+     - unobservable, argued
+   * - ``oei_seq_pair_rom.sv:10``, lane 1: bit 12 of the entry stuck at 0
+     - Bit 12 is bit 5 of the a source, which is 0 in all 433 entries and in the default; checked over the table.
+     - equivalent, proved by the table
+   * - ``oei_tile.sv:278``, tile 5: lost reset of ``mul_pipe``
+     - Zeros shift into ``mul_pipe`` in every cycle of a reset and after it until the next job, so the old bits leave within five cycles and write only work registers, which every job writes before it reads them.
+     - unobservable, argued
+   * - ``oei_acc_bank.sv:146``, tile 4: ``wrap[i] == 12'h7FF`` stuck at 1
+     - Reachable. In ``test=overflow``, add ``wrap_c``, ``wrap_a`` with the charges' signs exchanged (charge ``c`` of -5.9 for even ``c``, 6.0 for odd), same window. Tile 4 then takes two positive contributions of at least 2\ :sup:`126` (charges 4 and 18) and counts one wrap up. The mutant sets the overflow flag instead, so ``STATUS.OVERFLOW`` and element 0 differ from the model.
+     - proposed
+   * - ``oei_acc_bank.sv:153``, tile 2: ``wrap[i] == 12'h800`` stuck at 0
+     - It needs 2049 wraps down in one accumulator in one pass, that is more than 4096 contributions of nearly -2\ :sup:`127`. No job within the bench's 40 seconds comes near that. The tile's ``part=saturate`` catches it.
+     - no short test
+   * - ``oei_tile.sv:244``, tile 3: reset value of ``split_1``
+     - One spurious Boys request after a reset, as for ``split_2`` in the first draw. The tile's bench catches it.
+     - unobservable, argued
+   * - ``oei_tile.sv:219``, tile 12: ``issue_operands`` stuck at 1 in the operand clock enable
+     - As the tile's survivor of seed 2: the operand registers load in every cycle, and are read only in the cycle after an issue.
+     - unobservable, argued
+
+Top, seed 3
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Survivor
+     - Stimulus and check, or reason
+     - Status
+   * - ``oei_seq.sv:704``: ``boys_head_step[6]`` stuck at 1 while the sequencer is idle
+     - The value held between jobs is never read: a job start clears ``boys_valid``, and the take that sets it again also loads ``boys_head_step``.
+     - unobservable, argued
+   * - ``oei_tile_regfile.sv:82``, tile 12: the work feed of address 26 stuck at 0
+     - Work beats carry only addresses 0 and 4. The tile's ``test=sources`` feeds every address.
+     - unreachable, argued
+   * - ``oei_fadd_lzc.sv:22``, tile 11: the found bit of position 16 stuck at 1 in the merge of the count
+     - Reachable. In ``test=operators``, add ``mp_cancel``: multipole, (s|s), moment (1, 0, 0), origin (1, 0, 0), 14 pairs given as host values, with ``Px`` of pair 11 set to 1 + 2\ :sup:`-17` and of pair 13 to 1 + 2\ :sup:`-37`. The direction program's ``Px - Ox`` then cancels to depth 17 in tile 11 (this mutant gives 16) and to depth 37 in tile 13 (the first draw's survivor gives 39), and element 0 differs from the model.
+     - proposed
+   * - ``oei_tile_special.sv:80``, tile 3: ``a_exponent == EXPONENT_SIXTEEN`` inverted in ``split_saturated``
+     - Reachable. In ``test=boys``, add ``boys_tiles``: the pair of ``boys_edges`` (p = 64) with 14 charges at P + (a, b, c)/64, so that T = (a\ :sup:`2` + b\ :sup:`2` + c\ :sup:`2`)/64, charge 3 at (44, 10, 3) and charge 13 at (1, 0, 0). In tile 3, T = 2045/64 must saturate (row 255, flag set), and the mutant requests row 0 with the flag clear, so the elements differ from the model.
+     - proposed
+   * - ``oei_jobctl.sv:161``: ``running & ~job_start & job_busy`` stuck at 1 in ``reads_done``
+     - Reachable from the second job on, because ``job_reads_done`` stays high after a job until the next start. In ``test=flow``, after a job has finished, load and start ``long_ov`` (pair table 0), then send ``next_ov``'s pairs to pair table 0 at once. ``load_ready`` must stay low after the header until ``long_ov`` has read its pairs, and ``long_ov``'s results must match the model. The mutant takes the beats and overwrites the table in use.
+     - proposed
+   * - ``oei_seq_pair_index.sv:181``, lane 0, x: ``prepared_b[1]`` stuck at 1 in the match of key 38 for ``length``
+     - Reachable. In ``test=operators``, add ``mp_dp_xx``: multipole, (d|p), moment (2, 0, 0), any origin, two pairs. Element 0, (xx|x), needs key 38's program of length 28 in lane 0, which the mutant drops.
+     - proposed
+   * - ``oei_rst_sync.sv:11``, APB domain: ``meta_n`` never reset
+     - Reachable. The APB domain then leaves reset after the second ``apb_clk`` edge instead of the third. In ``test=apb_reset``, release ``apb_rst_n`` just after an ``apb_clk`` edge and check that ``apb_pready`` is still low after the second edge that follows and high after the third, as ``test=core_reset`` does for ``load_ready``.
+     - proposed
+   * - ``oei_acc_bank.sv:101``, tile 11: ``clear`` stuck at 0 in ``wipe``
+     - Every job starts with its accumulators at zero without ``CLR``: a reset wipes them, every pass reads out (and so clears) each accumulator that it fills, and an abort comes only with a reset. The tile's ``part=main`` catches it.
+     - unobservable, argued
+   * - ``oei_seq.sv:861``: ``2 < readout_members`` stuck at 0 in the ``acc_wait[2]`` update, the first draw's survivor
+     - Reachable. In ``test=operators``, add ``ov_pp``: overlap, (p|p), one pair. The model issues the first ``ACC`` of pass 1 into accumulator 2 at cycle 95, exactly 2 cycles after the last read-out of accumulator 2, and with the keep-out removed it would issue it at cycle 86, inside the read-out of pass 0, so elements 2 and 6 differ from the model. No bench job meets that bound for accumulator 2.
+     - proposed
+   * - ``oei_cdc_core.sv:85``: ``job_done`` stuck at 1 as the condition of ``report_count``
+     - ``job_done_count`` changes only at a job's last result write, which ``job_done`` follows in the next cycle, so ``report_count`` has the same value whenever ``raise`` takes it.
+     - unobservable, argued
+   * - ``oei_tile.sv:75``, tile 2: reset value of ``feed_valid_q``
+     - One spurious beat after a reset, before any job: every job starts with ``LANEOFF`` for both buffers and writes every register before it reads it. The tile's ``part=main`` catches it.
+     - unobservable, argued
+   * - ``oei_tile.sv:244``, tile 13: ``issue_max`` stuck at 1 in ``max_1``
+     - Reachable. The special unit then takes every ``SPLIT`` and ``RSQ`` as ``MAX`` for its direct value. In ``boys_tiles`` (above), charge 13 has T = 1/64, below the grid, whose ``SPLIT`` must return T; the mutant returns 31.875, so the elements differ.
+     - proposed
+   * - ``oei_load.sv:116``: reset value of ``address``
+     - ``address`` is used only by stored beats, which need ``receiving``, which only a header sets, and a header also loads ``address``.
+     - unreachable, argued
