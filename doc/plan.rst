@@ -176,7 +176,7 @@ Every flop except the reset synchronizers is a scan flop. In ``shift`` both cloc
 Sizing
 ------
 
-The tile count is set from the tile's first placement, because area grows from the scan netlist to the placed design. The tile was synthesized with scan flops and clock gates at 31,422 cells and placed at 36,293 cells including 1,529 taps (34,764 without), a synthesis-to-placed factor of 1.155 (1.106 without taps). With the top's own logic at about 18,000 cells, the placed totals are:
+The tile count is set from the tile's first placement, because area grows from the scan netlist to the placed design. The tile was synthesized with scan flops and clock gates at 31,422 cells and placed at 36,293 cells including 1,529 taps (34,764 without), a synthesis-to-placed factor of 1.155 (1.106 without taps). With the top's own logic then estimated at about 18,000 cells, the placed totals were:
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,51 @@ The tile count is set from the tile's first placement, because area grows from t
      - 598,688
      - 574,224
 
-Fourteen tiles come nearest the specification's 498,000 cells either way, so ``NUM_TILES`` is 14, seven in each row. The throughput target scales with the count, to 13.125 micro-ops per cycle. With 14 tiles, 256 charges fill 18 steps and leave four charges for a nineteenth, so 3.8% of the lane slots of a (d|d) nuclear-attraction job are idle by the charge split alone.
+Fourteen tiles came nearest the specification's 498,000 cells either way, so ``NUM_TILES`` was set to 14, seven in each row.
+
+Both levels have since been laid out. The top's synthesis for run ``oei_top_final_7`` gives 26,438 cells, and its layout adds the spine's repeaters, hold buffers and taps. The placed cells of that run and of the tile of run ``oei_tile_final_8`` are given below by kind. Logic from synthesis counts every cell that keeps its synthesized name, and fill and decap cells are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed cells
+     - Tile
+     - Top
+   * - logic from synthesis
+     - 31,008
+     - 25,821
+   * - spine repeaters
+     - 0
+     - 10,344
+   * - timing and design-repair buffers
+     - 3,388
+     - 10,861
+   * - hold buffers
+     - 1,938
+     - 7,979
+   * - clock cells
+     - 544
+     - 457
+   * - port buffers
+     - 335
+     - 523
+   * - ECO cells
+     - 0
+     - 6
+   * - taps and end caps
+     - 1,468
+     - 8,712
+   * - placed, with taps
+     - 38,681
+     - 64,703
+   * - placed, without taps
+     - 37,213
+     - 55,991
+
+The timing and design-repair row includes the gates that timing repair remapped and the tie cells of design repair. The design, 14 tiles and the top, holds 606,237 placed cells with taps and 576,973 without, 108,237 (21.7%) and 78,973 (15.9%) more than the specification's 498,000. Against the estimate of 526,102, the tiles add 33,432 cells and the top 46,703, because the top's estimate held its logic alone, at 18,000 cells against the 26,438 of its synthesis. On these figures twelve tiles would come nearer (about 528,900 with taps and 502,500 without, with the top unchanged). ``NUM_TILES`` stays 14, the count set after the tile's first synthesis and placement and within the counts that two equal rows allow (12, 14 or 16), because the design is neither padded nor cut to meet a cell count.
+
+The throughput target scales with the count, to 13.125 micro-ops per cycle. With 14 tiles, 256 charges fill 18 steps and leave four charges for a nineteenth, so 3.8% of the lane slots of a (d|d) nuclear-attraction job are idle by the charge split alone.
 
 The tile's core is sized for 58% utilization of the routed design (6,545 um2 of cells after the first routing), 11,297 um2. The top's west region must hold the SRAM field, 203.5 um with its channel, and it grows by 8 um for every micron by which the tile is taller than wide and shrinks by 7 um for every micron of tile width (Floorplan). The core is therefore 2,117 sites by 366 rows (114.318 x 98.82 um), an outline of about 118.6 x 103.1 um and an aspect of 1.15, with the pins on the long south edge.
 
