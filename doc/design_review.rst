@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, and a third, from the layouts and sign-off runs, as R3-1 to R3-8. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -113,3 +113,58 @@ Second set of cases
      - medium
      - A 12-bit wrap count, which no permitted job can saturate, carried on the reduction bus.
      - ``test=overflow``
+
+Third set of cases
+------------------
+
+The third set came from reading the layouts and the sign-off runs against the plan. The runs named are those of ``runs/runs.csv`` and ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The Boys latency figure printed by the bench was the model's number from the cases file, so sign-off's goal on it judged the model, not the design, and the micro-op rate counted the model's micro-ops.
+     - medium
+     - Open. Monitors at the tiles' request ports and landing buffers, runs with a lone request and with every tile requesting at once, and a count of the micro-ops accepted at the tiles are being written for the top's bench and are not yet part of it.
+     - none yet; the bench still prints the model's figure
+   * - R3-2
+     - Both modes held ``scan_en`` by case analysis at both levels, so its tree to the scan flops, clock gates and tiles was timed in neither. On the layout of ``oei_top_eco_1`` the enable's hold failed at 398 SE pins in shift mode (-78 ps at FF), and in the tile at one pin (-12.7 ps).
+     - high
+     - Shift mode leaves ``scan_en`` free at both levels, with its port budget against each clock and a one-shift-cycle bound into either domain. ``test_mode`` stays held, since it is static for a whole test session. The route stage and the ECO repair the enable's hold ends, and the ECO checks its slews with the constant lifted.
+     - sign-off's slack and electrical checks in shift mode (``oei_tile_signoff_2``, ``oei_top_signoff_4``); runs ``oei_tile_final_8``, ``oei_top_final_5`` (25 slew misses that the first fix left) and ``oei_top_final_7``
+   * - R3-3
+     - Sign-off's lvs check counts 2,562 n-wells of the top with no tap, every row pair of the fourteen tiles. The merged GDS held 228 of the tile's 237 cells under a ``$1`` name, because the merge read the kit's cells a second time with the tile.
+     - medium
+     - The merge folds each second copy into its first where both are drawn alike, so every cell below the tile keeps its name (``make top-gds-names``, which fails on a renamed tap). Neither that nor the tile's macro entry given ``report`` = the tile's passing run changes sign-off's count, so the item stays a tool row. The project's n-well check now finds each well's tie (n+ diffusion under n-select, contacted to the VDD rail) in the tap's own drawing.
+     - ``make top-well-taps`` (183 wells of the tile and 962 of the top's rows, each with a tie) and ``make top-well-taps-test`` (fails with the taps deleted, and with their n-select cleared); ``make top-gds-names-test``
+   * - R3-4
+     - The flow's extraction gave the 0.16 um clock trunk a fifth of the resistance per micron that sign-off's gave it, because sign-off prices every wire at its layer's one rule width. The ECO made up for it with fixed guesses (a 25 ps port lead and a 12 ps margin), and the flow balanced the tree on figures that sign-off did not see.
+     - high
+     - The trunk routes at the default width with double spacing. Both extractions then agree within 3.9 ps on the ports' hold ends near failing and 5.4 ps on registers, and the ECO's lead and margin (5 and 8 ps) and the route stage's lead (10 ps) come from that table. The worst setup path moved to ``res_ready`` into ``u_result``, and the ECO's hold repair now keeps setup ends above 15 ps.
+     - the correlation record and ``scripts/rc_correlation.tcl`` on ``oei_top_final_6``; ``oei_top_signoff_4``
+   * - R3-5
+     - The Sizing section still gave the top's estimate of 18,000 cells.
+     - low
+     - Sizing now gives the measured cells by kind at both levels and the design's total of 606,237 placed cells with taps (576,973 without), 21.7% and 15.9% above the specification's 498,000. ``NUM_TILES`` stays 14.
+     - ``make records`` (records of placed cells by kind, on ``oei_tile_final_8`` and ``oei_top_final_7``)
+   * - R3-6
+     - The mutant checks sat exactly at their bars at the top (26 of 30, 14 of 20). Two more draws caught 22 and 25 of 30 at the tile and 21 and 23 of 30 at the top.
+     - medium
+     - The tile's bench gained the runs ``sources``, ``arith`` and ``modes``, which catch 29 and 30 of 30 on those draws. The top's survivors that an input can reach each have a stimulus written down in the mutant record. None has been added to the top's bench yet, so the top stays below the bar on both new draws. Sign-off's own draw catches 26 of 30 and 14 of 20 (``oei_top_signoff_4``).
+     - sign-off's mutant check with ``--seed 2`` and ``--seed 3`` at both levels (mutant record)
+   * - R3-7
+     - Sign-off's drc had seen only its first draw of windows (584 of the top's 2,916).
+     - medium
+     - Two more draws at the tile (``--seed 2`` and ``--seed 3``, 36 of 132 windows each) and one more at the top (``--seed 2``, 584 of 2,916 windows, on the layout of ``oei_top_final_7``) pass, with no marker outside the rules that stock blocks break too. The top's third draw (``--seed 3``) was not run: a draw takes over two hours beside the whole sign-off runs.
+     - ``signoff run ... --only drc --seed N``
+   * - R3-8
+     - The top bench took 45 to 56 s against sign-off's 40 s guidance.
+     - low
+     - Open. Not yet brought under 40 s.
+     - sign-off's bench check times each run
