@@ -21,7 +21,7 @@ TILE_PLACED_DEF := $(TILE_DIR)/placed.def
 TOP_SYNTH_TIMING ?= report
 
 
-.PHONY: signoff xprop-check top-well-taps top-well-taps-test top-gds-names top-gds-names-test
+.PHONY: signoff xprop-check top-well-taps top-well-taps-test top-gds-names top-gds-names-test handoff
 .PHONY: all synth-tile synth-top tile-floorplan tile-global-place tile-place tile-check-final \
 	tile-equiv tile-equiv-routed \
 	check-floorplan check-floorplan-test signoff-function signoff-early-tile signoff-early-top ci ci-targets clean-tile
@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/oei_tile_back.mk
 -include flow/oei_top.mk
 -include flow/records.mk
+-include flow/handoff.mk
 
 synth-tile: $(TILE_NETLIST)
 

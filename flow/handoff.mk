@@ -1,0 +1,195 @@
+# hand-off views of the routed top, from the layout folder; a folder named so that no rule of
+# this Makefile builds it (an absolute path, say) is packaged as it stands
+HANDOFF_LAYOUT ?= $(TOP_DIR)
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?=
+HANDOFF_VIEWS ?= views/oei_top
+HANDOFF_SIGNOFF ?= build/signoff/oei_top
+HANDOFF_THREADS := 3
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_CHECKED := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+
+# model against flat timing, in ps either way; the largest gap seen on the signed-off layout was 3.3 ps
+HANDOFF_TOLERANCE := 5
+# the model keeps clock-to-output arcs of the scan outputs that func mode takes as false
+HANDOFF_EXEMPT := --model-only 'output_max:scan_out*'
+# um of opening round a pin, above the widest spacing of the pin layers
+HANDOFF_CLEARANCE := 0.05
+# percent between this flow's extraction and sign-off's on the total capacitance
+HANDOFF_SPEF_TOLERANCE := 10
+# fF on any net between a corner's SPEF and the layout's own, which differ only in the order of
+# work between threads
+HANDOFF_SPEF_NET_TOLERANCE := 0.1
+
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_top_$(mode)_$(corner).lib))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_top_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/oei_top_$(mode).sdc $(HANDOFF_DIR)/oei_top_$(mode)_model.sdc)
+HANDOFF_SMALL := $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/oei_top_scan.json
+HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/oei_top_scan_cells.txt \
+	$(addprefix $(HANDOFF_DIR)/oei_top,.v .def .gds)
+
+.PHONY: handoff-check handoff-check-model handoff-check-abstract handoff-check-files \
+	handoff-test handoff-check-model-test handoff-check-abstract-test handoff-check-files-test handoff-views
+
+$(HANDOFF_DIR)/%: private THREADS := $(HANDOFF_THREADS)
+
+# the manifest is written on every call, since the run name is no file
+handoff: $(HANDOFF_FILES) $(call content,scripts/handoff_manifest.py)
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: HANDOFF_RUN must name the layout run"; exit 1; }
+	python3 scripts/handoff_manifest.py --run $(HANDOFF_RUN) --layout $(HANDOFF_LAYOUT) --out $(HANDOFF_DIR)/manifest.json $(HANDOFF_FILES)
+
+# layout files as they are
+$(HANDOFF_DIR)/oei_top.v: $(HANDOFF_LAYOUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oei_top.def: $(HANDOFF_LAYOUT)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/oei_top.gds: $(HANDOFF_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# constraints of each mode at the block's boundary, and the copies that the models are written from
+$(HANDOFF_DIR)/oei_top_%.sdc: $(call content,constraints/oei_top_%.sdc)
+	@mkdir -p $(@D)
+	cp $(call src,$<) $@
+
+$(HANDOFF_DIR)/oei_top_%_model.sdc: $(call content,constraints/oei_top_%.sdc)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $(call src,$<) > $@
+	! grep -q set_driving_cell $@
+
+# abstract
+$(HANDOFF_DIR)/oei_top.lef: $(call content,flow/oei_top/handoff_lef.tcl) $(HANDOFF_LAYOUT)/10_final.odb $(HANDOFF_LAYOUT)/final.def
+	@mkdir -p $(@D)/logs
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_LEF=$@ $(call run_pnr,$(call src,$<),$(@D)/logs/abstract.log)
+
+# parasitics of each corner, from the routed database
+$(HANDOFF_DIR)/oei_top_%.spef: $(call content,flow/oei_top/handoff_spef.tcl) $(HANDOFF_LAYOUT)/10_final.odb $(HANDOFF_LAYOUT)/final.def
+	@mkdir -p $(@D)/logs
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_SPEF=$@ $(call run_pnr,$(call src,$<),$(@D)/logs/spef_$*.log)
+
+# timing models, one mode and corner a session, from both levels' netlists and parasitics
+HANDOFF_FLAT_INPUTS = $(call content,flow/oei_top/handoff_flat.tcl) $(HANDOFF_DIR)/oei_top.v $(HANDOFF_TILE_VIEWS)/oei_tile.v
+
+# handoff_model MODE
+define handoff_model
+$(HANDOFF_DIR)/oei_top_$(1)_%.lib: $(call content,flow/oei_top/handoff_model.tcl) $(HANDOFF_FLAT_INPUTS) \
+  $(HANDOFF_DIR)/oei_top_%.spef $(HANDOFF_DIR)/oei_top_$(1)_model.sdc $(HANDOFF_TILE_VIEWS)/oei_tile_%.spef
+	@mkdir -p $$(@D)/logs
+	HANDOFF_CORNER=$$* HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/oei_top_$(1)_model.sdc \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$$*.spef \
+	  HANDOFF_TILE_NETLIST=$(HANDOFF_TILE_VIEWS)/oei_tile.v HANDOFF_TILE_SPEF=$(HANDOFF_TILE_VIEWS)/oei_tile_$$*.spef \
+	  HANDOFF_LIB=$$@ $$(call run_pnr,flow/oei_top/handoff_model.tcl,$$(@D)/logs/model_$(1)_$$*.log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_model,$(mode))))
+
+# scan chains, traced through the tiles' netlists
+$(HANDOFF_DIR)/oei_top_scan.json $(HANDOFF_DIR)/oei_top_scan_cells.txt &: \
+  $(call content,scripts/handoff_scan.py scripts/handoff_def.py scripts/scan_shift constraints/oei_top_shift.sdc) \
+  $(HANDOFF_DIR)/oei_top.v $(HANDOFF_DIR)/oei_top.def $(HANDOFF_TILE_VIEWS)/oei_tile.v
+	python3 scripts/handoff_scan.py --top $(HANDOFF_DIR)/oei_top.v --block $(HANDOFF_TILE_VIEWS)/oei_tile.v \
+	  --def $(HANDOFF_DIR)/oei_top.def --shift-sdc constraints/oei_top_shift.sdc \
+	  --json $(HANDOFF_DIR)/oei_top_scan.json --cells $(HANDOFF_DIR)/oei_top_scan_cells.txt
+
+# the small views, for the lead to commit
+handoff-views: $(HANDOFF_SMALL)
+	@mkdir -p $(HANDOFF_VIEWS)
+	cp $(HANDOFF_SMALL) $(HANDOFF_VIEWS)/
+
+handoff-check: handoff-check-model handoff-check-abstract handoff-check-files
+
+handoff-test: handoff-check-model-test handoff-check-abstract-test handoff-check-files-test
+
+# model against flat timing of both levels, port by port, at SS and FF in both modes
+handoff-check-model: $(foreach item,$(HANDOFF_CHECKED),$(HANDOFF_DIR)/checks/model_$(item).rpt)
+
+# the model keeps no bound set from a port (the resets, and scan_en in shift) and times those
+# ports by plain checks against their clocks, so the flat session does the same
+$(HANDOFF_DIR)/checks/oei_top_%_ports.sdc: $(HANDOFF_DIR)/oei_top_%_model.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^[[:space:]]*set_max_delay .*-from \[get_ports' $< > $@
+
+# handoff_ports MODE CORNER
+define handoff_ports
+$(HANDOFF_DIR)/checks/ports_$(1)_$(2).rpt: $(call content,flow/oei_top/handoff_ports.tcl) $(HANDOFF_FLAT_INPUTS) \
+  $(HANDOFF_DIR)/oei_top_$(2).spef $(HANDOFF_DIR)/checks/oei_top_$(1)_ports.sdc $(HANDOFF_TILE_VIEWS)/oei_tile.v \
+  $(HANDOFF_TILE_VIEWS)/oei_tile_$(2).spef
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/checks/oei_top_$(1)_ports.sdc HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v \
+	  HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$(2).spef HANDOFF_TILE_NETLIST=$(HANDOFF_TILE_VIEWS)/oei_tile.v \
+	  HANDOFF_TILE_SPEF=$(HANDOFF_TILE_VIEWS)/oei_tile_$(2).spef HANDOFF_REPORT=$$@ \
+	  $$(call run_pnr,flow/oei_top/handoff_ports.tcl,$(HANDOFF_DIR)/logs/ports_$(1)_$(2).log)
+	test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(eval $(call handoff_ports,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/checks/model_%.rpt: $(call content,scripts/handoff_model_check.py scripts/handoff_liberty.py) \
+  $(HANDOFF_DIR)/oei_top_%.lib $(HANDOFF_DIR)/checks/ports_%.rpt
+	python3 scripts/handoff_model_check.py --lib $(HANDOFF_DIR)/oei_top_$*.lib --flat $(HANDOFF_DIR)/checks/ports_$*.rpt \
+	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXEMPT) --report $@.new
+	mv $@.new $@
+
+# a model whose hold at load_valid reads 20 ps too easy must fail
+handoff-check-model-test: $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/checks/ports_func_slow.rpt
+	@mkdir -p $(HANDOFF_DIR)/tests
+	python3 scripts/handoff_spoil.py lib $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/tests/spoiled.lib --pin load_valid --shift 20
+	if python3 scripts/handoff_model_check.py --lib $(HANDOFF_DIR)/tests/spoiled.lib --flat $(HANDOFF_DIR)/checks/ports_func_slow.rpt \
+	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXEMPT) --report $(HANDOFF_DIR)/tests/model.rpt > $(HANDOFF_DIR)/tests/model.log 2>&1; then \
+	  echo "the model check passed a spoiled model"; exit 1; fi
+	grep "fault: hold load_valid" $(HANDOFF_DIR)/tests/model.rpt
+
+# abstract against the DEF and the netlist, and the views read by the stock tools
+handoff-check-abstract: $(HANDOFF_DIR)/checks/abstract.rpt
+
+$(HANDOFF_DIR)/checks/abstract.rpt: $(call content,scripts/handoff_lef_check.py scripts/handoff_def.py flow/oei_top/handoff_read.tcl) \
+  $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_DIR)/oei_top.def $(HANDOFF_DIR)/oei_top.v $(HANDOFF_LIBS)
+	@mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	python3 scripts/handoff_lef_check.py --lef $(HANDOFF_DIR)/oei_top.lef --def $(HANDOFF_DIR)/oei_top.def \
+	  --netlist $(HANDOFF_DIR)/oei_top.v --clearance $(HANDOFF_CLEARANCE) --report $@.new
+	rm -f $(HANDOFF_DIR)/logs/read.log
+	for lib in $(HANDOFF_LIBS); do \
+	  HANDOFF_LEF=$(HANDOFF_DIR)/oei_top.lef HANDOFF_LIB=$$lib $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) \
+	    -exit flow/oei_top/handoff_read.tcl >> $(HANDOFF_DIR)/logs/read.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/read.log; exit 1; }; \
+	done
+	! grep -n -E '^\[(ERROR|WARNING)' $(HANDOFF_DIR)/logs/read.log
+	grep -E '^(abstract|oei_top_)' $(HANDOFF_DIR)/logs/read.log | sort -u >> $@.new
+	mv $@.new $@
+
+# an abstract with one pin a track off and one layer left open must fail
+handoff-check-abstract-test: $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_DIR)/oei_top.def $(HANDOFF_DIR)/oei_top.v
+	@mkdir -p $(HANDOFF_DIR)/tests
+	python3 scripts/handoff_spoil.py lef $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_DIR)/tests/spoiled.lef --pin load_valid --layer M5
+	if python3 scripts/handoff_lef_check.py --lef $(HANDOFF_DIR)/tests/spoiled.lef --def $(HANDOFF_DIR)/oei_top.def \
+	  --netlist $(HANDOFF_DIR)/oei_top.v --clearance $(HANDOFF_CLEARANCE) --report $(HANDOFF_DIR)/tests/abstract.rpt \
+	  > $(HANDOFF_DIR)/tests/abstract.log 2>&1; then echo "the abstract check passed a spoiled abstract"; exit 1; fi
+	grep "fault: pin load_valid" $(HANDOFF_DIR)/tests/abstract.rpt
+	grep "fault: no obstruction on M5" $(HANDOFF_DIR)/tests/abstract.rpt
+
+# package against what sign-off judged in its last whole run of the top
+HANDOFF_FILES_CHECK = python3 scripts/handoff_files_check.py --config signoff/oei_top.toml --signoff $(HANDOFF_SIGNOFF) \
+	--layout $(HANDOFF_LAYOUT) --block $(HANDOFF_TILE_VIEWS)/oei_tile.v --def $(HANDOFF_DIR)/oei_top.def \
+	--gds $(HANDOFF_DIR)/oei_top.gds $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/oei_top_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/oei_top_$(corner).spef) \
+	--spef-tolerance $(HANDOFF_SPEF_TOLERANCE) --spef-net-tolerance $(HANDOFF_SPEF_NET_TOLERANCE)
+
+handoff-check-files: $(HANDOFF_DIR)/checks/files.rpt
+
+$(HANDOFF_DIR)/checks/files.rpt: $(call content,scripts/handoff_files_check.py scripts/handoff_def.py) $(HANDOFF_FILES) \
+  $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	$(HANDOFF_FILES_CHECK) --netlist $(HANDOFF_DIR)/oei_top.v --report $@.new
+	mv $@.new $@
+
+# a netlist with one buffer input moved to another net must fail
+handoff-check-files-test: $(HANDOFF_FILES) $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(HANDOFF_DIR)/tests
+	python3 scripts/handoff_spoil.py netlist $(HANDOFF_DIR)/oei_top.v $(HANDOFF_DIR)/tests/spoiled.v
+	if $(HANDOFF_FILES_CHECK) --netlist $(HANDOFF_DIR)/tests/spoiled.v --report $(HANDOFF_DIR)/tests/files.rpt \
+	  > $(HANDOFF_DIR)/tests/files.log 2>&1; then echo "the files check passed a spoiled netlist"; exit 1; fi
+	grep "fault: netlist: .* differs from" $(HANDOFF_DIR)/tests/files.rpt
+	grep "fault: netlist: .* wired otherwise" $(HANDOFF_DIR)/tests/files.rpt
