@@ -1,3 +1,36 @@
+package oei_top_tb_pkg;
+
+  localparam int MAX_TILES = 16;
+
+  // boys lookups, one slot a tile
+  int boys_limit = 10;
+  bit boys_in_flight [MAX_TILES] = '{default: 1'b0};
+  bit boys_contended [MAX_TILES] = '{default: 1'b0};
+  longint boys_requested [MAX_TILES] = '{default: 0};
+  longint boys_landed [MAX_TILES] = '{default: -1};
+  int boys_latency_last [MAX_TILES] = '{default: 0};
+  int boys_lookups = 0;
+  int boys_uncontended = 0;
+  int boys_uncontended_max = 0;
+  int boys_worst = 0;
+
+  // micro-ops with the lane enable of their buffer set, summed over tiles
+  longint uops = 0;
+
+  // tile monitors bound, the errors they found, and whether the first reset has reached the tiles
+  int monitors = 0;
+  int monitor_errors = 0;
+  bit monitoring = 1'b0;
+
+  function automatic void boys_clear();
+    boys_lookups = 0;
+    boys_uncontended = 0;
+    boys_uncontended_max = 0;
+    boys_worst = 0;
+  endfunction
+
+endpackage
+
 module oei_top_tb;
 
   // case files
@@ -152,6 +185,7 @@ module oei_top_tb;
   logic [63:0] expected_words [MAX_RESULTS];
 
   string test_name = "workload";
+  bit measured = 1'b0;
   int seed = 1;
   int backpressure = 0;
   int load_gaps = 0;
@@ -168,6 +202,7 @@ module oei_top_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("backpressure=%d", backpressure));
     void'($value$plusargs("gaps=%d", load_gaps));
+    void'($value$plusargs("boys_limit=%d", oei_top_tb_pkg::boys_limit));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     low_ns = $floor(clk_period_ns * 500.0) / 1000.0;
@@ -262,11 +297,14 @@ module oei_top_tb;
   logic [127:0] stalled_data;
   logic stalled_last;
 
+  // driven only when it changes, because a step of its own in every cycle costs simulation time
   always @(posedge clk) begin
-    #(DRIVE_DELAY_NS);
-    if (hold_results) res_ready <= 1'b0;
-    else if (backpressure == 0) res_ready <= 1'b1;
-    else res_ready <= ($urandom_range(99) >= backpressure);
+    bit ready;
+    ready = !hold_results && (backpressure == 0 || $urandom_range(99) >= backpressure);
+    if (res_ready !== ready) begin
+      #(DRIVE_DELAY_NS);
+      res_ready <= ready;
+    end
   end
 
   always @(negedge rst_n) begin
@@ -332,11 +370,15 @@ module oei_top_tb;
     end
   endtask
 
-  // apb
+  // apb, with an access that follows at once starting in the cycle that ends the one before
+  realtime apb_done_at = -1.0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic error);
-    @(posedge apb_clk);
-    #(DRIVE_DELAY_NS);
+    if ($realtime != apb_done_at) begin
+      @(posedge apb_clk);
+      #(DRIVE_DELAY_NS);
+    end
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -355,6 +397,7 @@ module oei_top_tb;
     #(DRIVE_DELAY_NS);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+    apb_done_at = $realtime;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
@@ -597,24 +640,45 @@ module oei_top_tb;
 
   // runs
   task automatic run_workload();
-    logic [31:0] status;
     longint cycles;
+    longint uops_before;
     longint uops;
-    real rate;
+    longint uops_expected;
     send_boys();
     send_inputs(J_WORKLOAD);
     enable_irq();
+    oei_top_tb_pkg::boys_clear();
+    uops_before = oei_top_tb_pkg::uops;
     start_job(J_WORKLOAD);
     finish_job(J_WORKLOAD, 200000);
     wait_results_drained(200000);
     cycles = last_result_cycle - start_cycle;
-    uops = field(J_WORKLOAD, tiles == 12 ? F_UOPS_12 : tiles == 14 ? F_UOPS_14 : F_UOPS);
-    rate = real'(uops) / real'(cycles);
+    uops_expected = field(J_WORKLOAD, tiles == 12 ? F_UOPS_12 : tiles == 14 ? F_UOPS_14 : F_UOPS);
     $display("FIGURE cycles %0d", cycles);
-    $display("FIGURE uops_per_cycle %0.3f", rate);
     $display("FIGURE tiles %0d", tiles);
-    // taken from the model's schedule, because a lone Boys request cannot be made at the ports
-    $display("FIGURE boys_latency_max %0d", field(J_WORKLOAD, F_BOYS_LATENCY));
+    $display("FIGURE uops_model %0d", uops_expected);
+    $display("FIGURE boys_latency_model %0d", field(J_WORKLOAD, F_BOYS_LATENCY));
+
+    // without the tile monitors both figures are the model's
+    if (!measured) begin
+      $display("FIGURE uops_per_cycle %0.3f", real'(uops_expected) / real'(cycles));
+      $display("FIGURE boys_latency_max %0d", field(J_WORKLOAD, F_BOYS_LATENCY));
+      return;
+    end
+
+    uops = oei_top_tb_pkg::uops - uops_before;
+    void'($value$plusargs("uops_expected=%d", uops_expected));
+    $display("FIGURE uops %0d", uops);
+    $display("FIGURE uops_per_cycle %0.3f", real'(uops) / real'(cycles));
+    $display("FIGURE boys_lookups %0d", oei_top_tb_pkg::boys_lookups);
+    $display("FIGURE boys_uncontended %0d", oei_top_tb_pkg::boys_uncontended);
+    $display("FIGURE boys_latency_max %0d", oei_top_tb_pkg::boys_uncontended_max);
+    $display("FIGURE boys_latency_worst %0d", oei_top_tb_pkg::boys_worst);
+    if (uops != uops_expected) begin
+      $error("the tiles took %0d micro-ops, expected %0d", uops, uops_expected);
+      fail($sformatf("micro-op count %0d, expected %0d", uops, uops_expected));
+    end
+    if (oei_top_tb_pkg::boys_uncontended == 0) fail("no uncontended Boys lookup was seen");
   endtask
 
   task automatic run_operators();
@@ -630,6 +694,25 @@ module oei_top_tb;
     send_boys();
     enable_irq();
     run_job(J_BOYS_EDGES);
+  endtask
+
+  // every tile requests in the same cycle, and the server grants them three cycles apart in tile order
+  task automatic run_boys_all();
+    int first;
+    if (!measured) fail("this test needs the tile monitors");
+    send_boys();
+    enable_irq();
+    oei_top_tb_pkg::boys_clear();
+    run_job(J_NA_SS);
+    if (oei_top_tb_pkg::boys_lookups == 0 || oei_top_tb_pkg::boys_lookups % tiles != 0)
+      fail($sformatf("%0d Boys lookups from %0d tiles", oei_top_tb_pkg::boys_lookups, tiles));
+    first = oei_top_tb_pkg::boys_latency_last[0];
+    for (int t = 1; t < tiles; t++) begin
+      if (oei_top_tb_pkg::boys_latency_last[t] != first + 3 * t)
+        fail($sformatf("tile %0d's lookup took %0d cycles, tile 0's %0d", t, oei_top_tb_pkg::boys_latency_last[t], first));
+    end
+    $display("FIGURE boys_latency_first %0d", first);
+    $display("FIGURE boys_latency_all_tiles %0d", oei_top_tb_pkg::boys_worst);
   endtask
 
   task automatic run_sparse();
@@ -1096,12 +1179,17 @@ module oei_top_tb;
     apb_rst_n = 1'b1;
     #0.001;
     reset_both();
+    oei_top_tb_pkg::monitoring = 1'b1;
     read_tiles();
+    measured = oei_top_tb_pkg::monitors != 0;
+    if ($test$plusargs("monitors") && oei_top_tb_pkg::monitors != tiles)
+      fail($sformatf("+monitors given, and %0d tile monitors are bound", oei_top_tb_pkg::monitors));
 
     case (test_name)
       "workload": run_workload();
       "operators": run_operators();
       "boys": run_boys();
+      "boys_all": run_boys_all();
       "sparse": run_sparse();
       "overflow": run_overflow();
       "flow": run_flow();
@@ -1114,6 +1202,7 @@ module oei_top_tb;
     endcase
     repeat (20) @(posedge clk);
     if (result_jobs.size() != 0) fail("results missing at the end");
+    if (oei_top_tb_pkg::monitor_errors != 0) fail($sformatf("%0d errors in the tile monitors", oei_top_tb_pkg::monitor_errors));
     $display("BENCH PASS");
     $finish;
   end
