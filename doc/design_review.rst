@@ -69,7 +69,7 @@ First review
      - The uncontended lookup lands at cycles 6 to 8, not 5 to 7, and a seven-term expansion from order 4 reaches order 10.
      - low
      - Corrected in the plan.
-     - ``test=workload`` prints the lookup latency (8 cycles), taken from the pipeline's fixed latencies because a single request cannot be made from the ports
+     - ``test=workload`` with the tile monitors (``+monitors``) measures the uncontended lookup at 9 cycles to the landing buffer's write, one more than the 8 cycles to the tile's input register that the plan counts (record "Top bench, measured Boys latency and throughput")
 
 Second set of cases
 -------------------
@@ -131,8 +131,8 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-1
      - The Boys latency figure printed by the bench was the model's number from the cases file, so sign-off's goal on it judged the model, not the design, and the micro-op rate counted the model's micro-ops.
      - medium
-     - Open. Monitors at the tiles' request ports and landing buffers, runs with a lone request and with every tile requesting at once, and a count of the micro-ops accepted at the tiles are being written for the top's bench and are not yet part of it.
-     - none yet; the bench still prints the model's figure
+     - A monitor bound into every tile (``tb/oei_tile_monitor.sv``, with ``+monitors``) times each lookup from the request at ``boys_valid`` to the landing buffer's write of its third beat, and counts the micro-ops that the tiles take. ``test=workload`` measures 9 cycles for the 171 uncontended lookups and 709,758 micro-ops (13.235 a cycle), equal to the model. Every tile executes each ``SPLIT``, so no lone request can be made from the ports: ``test=boys_all`` has all tiles request at once and checks that tile ``t`` lands ``3t`` cycles after tile 0 (9 and 48 cycles). The assertions fail with ``+boys_limit=8`` and with a wrong ``+uops_expected``. Sign-off's design check refuses a bench that binds into the design, and its mutant runs flatten the tiles, so the monitors stay out of sign-off's bench, whose goal is still judged on the model's figure.
+     - the record "Top bench, measured Boys latency and throughput"; ``make bench-monitors`` and ``make bench-monitors-test``
    * - R3-2
      - Both modes held ``scan_en`` by case analysis at both levels, so its tree to the scan flops, clock gates and tiles was timed in neither. On the layout of ``oei_top_eco_1`` the enable's hold failed at 398 SE pins in shift mode (-78 ps at FF), and in the tile at one pin (-12.7 ps).
      - high
@@ -166,5 +166,5 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-8
      - The top bench took 45 to 56 s against sign-off's 40 s guidance.
      - low
-     - Open. Not yet brought under 40 s.
-     - sign-off's bench check times each run
+     - Partly met. The bench does 13.5% less work, counted in instructions, without dropping a case or a check: ``res_ready`` is driven only when it changes, and back-to-back APB accesses take two ``apb_clk`` cycles. Sign-off's bench check then reported 41 and 42 s under load, and the best CPU times add up to 33.5 s, so 40 s is met only on a quiet machine. The rest is the design's own evaluation.
+     - sign-off's bench check times each run; callgrind counts in the record "Top bench, measured Boys latency and throughput"

@@ -96,7 +96,7 @@ $(HANDOFF_DIR)/oei_top_scan.json $(HANDOFF_DIR)/oei_top_scan_cells.txt &: \
 	  --def $(HANDOFF_DIR)/oei_top.def --shift-sdc constraints/oei_top_shift.sdc \
 	  --json $(HANDOFF_DIR)/oei_top_scan.json --cells $(HANDOFF_DIR)/oei_top_scan_cells.txt
 
-# the small views, for the lead to commit
+# the small views, copied to the committed views folder
 handoff-views: $(HANDOFF_SMALL)
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $(HANDOFF_SMALL) $(HANDOFF_VIEWS)/

@@ -128,6 +128,69 @@ foreach owner [concat top $tiles] {
     error "flat timing: no clocked registers in $owner"
   }
 }
+# the top's own registers of clk, grouped by the clock tap that their tree hangs from, traced
+# back through the tree's buffers and the clock gates
+proc clock_tap {pin} {
+  global tap_of_net
+  set net [get_nets -of_objects $pin]
+  set trail {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net_name [get_full_name $net]
+    if {[info exists tap_of_net($net_name)]} {
+      set tap $tap_of_net($net_name)
+      break
+    }
+    lappend trail $net_name
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      set tap untraced
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[string match clk_tap_* $cell_name]} {
+      set tap [string range $cell_name 8 end]
+      break
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input && name == CLK"]
+    if {[llength $input] == 0} {
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $input] != 1} {
+      set tap untraced
+      break
+    }
+    set net [get_nets -of_objects $input]
+  }
+  if {![info exists tap]} {
+    set tap untraced
+  }
+  foreach name $trail {
+    set tap_of_net($name) $tap
+  }
+  return $tap
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string first / $name] != [string last / $name]} {
+    continue
+  }
+  set clock [get_property $pin clocks]
+  if {[llength $clock] != 1 || [get_name $clock] ne "clk"} {
+    continue
+  }
+  lappend tap_latency([clock_tap $pin]) [get_property $pin arrival_max_rise]
+}
+foreach tap [lsort -dictionary [array names tap_latency]] {
+  set low [tcl::mathfunc::min {*}$tap_latency($tap)]
+  set high [tcl::mathfunc::max {*}$tap_latency($tap)]
+  lappend report [format "clock_tap %s registers %d latency_ps %.1f %.1f skew_ps %.1f" \
+    $tap [llength $tap_latency($tap)] $low $high [expr {$high - $low}]]
+}
+if {[info exists tap_latency(untraced)]} {
+  error "flat timing: [llength $tap_latency(untraced)] registers of clk trace to no clock tap"
+}
+
 set all {}
 foreach key [array names latency *,clk] {
   set all [concat $all $latency($key)]

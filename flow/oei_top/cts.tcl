@@ -43,37 +43,57 @@ set columns [lsort -real -stride 2 -index 0 $columns]
 set array_west [lindex $columns 0]
 set trunk_y [expr {($spine_bottom + $spine_top) / 2}]
 
-# trunk from the southeast corner west along the spine
+# the trunk feeds from the southeast corner west along the spine to a root halfway to the west
+# region, and two branches leave the root, one west to the middle of the west region and one back
+# east to the east end. No tap is then more than half the run from the root. With one trunk from
+# the east end, the wire delay of the whole run, which changes less between the corners than the
+# pad cells that balance it, left the west taps 89 ps after the east ones at FF
 set clock_net [$block findNet clk]
 set sinks [$clock_net getITerms]
-set x [expr {$die_width - $edge_margin - $clock_trunk_inset}]
-set trunk {}
-set k 0
-# equal stages of at most the trunk step, the last in the middle of the west region, so that
-# its taps lie close
+set x_east [expr {$die_width - $edge_margin - $clock_trunk_inset}]
 set west_middle [expr {$array_west / 2}]
-set stages [expr {int(ceil(($x - $west_middle) / $clock_trunk_step)) + 1}]
-set step [expr {($x - $west_middle) / ($stages - 1)}]
-while {$k < $stages} {
-  place_new clk_trunk_$k $clock_trunk_cell $x $trunk_y
-  lappend trunk $x
-  if {$k == 0} {
-    connect_pin clk clk_trunk_0/A
-  } else {
-    connect_pin clk_trunk_net_[expr {$k - 1}] clk_trunk_$k/A
-  }
+set x_root [expr {($x_east + $west_middle) / 2}]
+# equal stages of at most the trunk step
+set half_stages [expr {int(ceil(($x_east - $x_root) / $clock_trunk_step))}]
+set step [expr {($x_east - $x_root) / $half_stages}]
+set inverted {}
+set k 0
+proc trunk_stage {k x y input} {
+  global clock_trunk_cell inverted
+  place_new clk_trunk_$k $clock_trunk_cell $x $y
+  connect_pin $input clk_trunk_$k/A
   make_net clk_trunk_net_$k
   connect_pin clk_trunk_net_$k clk_trunk_$k/Y
-  set x [expr {$x - $step}]
+  # each stage inverts
+  dict set inverted clk_trunk_net_$k [expr {$input eq "clk" || ![dict get $inverted $input]}]
+  return clk_trunk_net_$k
+}
+set net clk
+for {set i 0} {$i <= $half_stages} {incr i} {
+  set net [trunk_stage $k [expr {$x_east - $i * $step}] $trunk_y $net]
   incr k
 }
-puts "clock trunk: $k stages from x [lindex $trunk 0] to [lindex $trunk end] um"
-
-# each stage inverts, so the nets of even stages carry the inverted clock
-set inverted {}
-for {set k 0} {$k < [llength $trunk]} {incr k} {
-  dict set inverted clk_trunk_net_$k [expr {$k % 2 == 0}]
+set root_net $net
+# branch stages as {x net}, from the root outward, each net driving toward the next stage
+set west_trunk [list [list $x_root $root_net]]
+set east_trunk [list [list $x_root $root_net]]
+set net $root_net
+for {set i 1} {$i <= $half_stages} {incr i} {
+  set x [expr {$x_root - $i * $step}]
+  set net [trunk_stage $k $x $trunk_y $net]
+  lappend west_trunk [list $x $net]
+  incr k
 }
+# the east branch runs beside the feed, a few rows off its line
+set net $root_net
+for {set i 1} {$i <= $half_stages} {incr i} {
+  set x [expr {$x_root + $i * $step}]
+  set net [trunk_stage $k $x [expr {$trunk_y + $clock_branch_offset}] $net]
+  lappend east_trunk [list $x $net]
+  incr k
+}
+puts [format "clock trunk: %d stages, feed from x %.1f to the root at %.1f um, branches to %.1f and %.1f um" \
+  $k $x_east $x_root $west_middle $x_east]
 
 # the trunk keeps the default width at double spacing. Sign-off's extraction prices every wire at
 # its layer's one rule width, so a 0.16 um trunk read five times the resistance there that this
@@ -83,14 +103,26 @@ foreach net [dict keys $inverted] {
   assign_ndr -ndr clock_trunk_spaced -net $net
 }
 
-# a driver hangs on the stage east of it, so that no branch runs back east along the trunk
+# a driver hangs on the branch stage nearer the root than it, so that no branch runs back toward
+# the root along the trunk. The feed carries no tap
 proc feed_net {x} {
-  global trunk
-  set feed 0
-  while {$feed + 1 < [llength $trunk] && [lindex $trunk [expr {$feed + 1}]] >= $x} {
-    incr feed
+  global west_trunk east_trunk x_root
+  if {$x <= $x_root} {
+    set net [lindex $west_trunk 0 1]
+    foreach stage $west_trunk {
+      if {[lindex $stage 0] >= $x} {
+        set net [lindex $stage 1]
+      }
+    }
+  } else {
+    set net [lindex $east_trunk 0 1]
+    foreach stage $east_trunk {
+      if {[lindex $stage 0] <= $x} {
+        set net [lindex $stage 1]
+      }
+    }
   }
-  return clk_trunk_net_$feed
+  return $net
 }
 
 # one driver for each column of west taps, so that the last stage drives a few short loads
@@ -243,11 +275,14 @@ puts [format "tile clock insertion %.1f ps" $tile_clock_insertion]
 # taps that come early wait behind pad buffers until every tap reaches the latest one
 # each round fills only part of the gap, because a tap that overshoots cannot be taken back
 # the tiles' own insertion delay counts at their clock pins
+# the estimate reads each register tree about 20 ps slower than extraction does, and a tile pin,
+# which hangs on its tap directly, only about 5 ps slower, so a tile is counted later by the
+# difference (runs oei_top_final_7 and oei_top_final_8, tree stage against flat timing)
 proc tap_latency {pins} {
-  global tile_clock_insertion
+  global tile_clock_insertion clock_tile_estimate_lead
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [leaf_latency $pin $tile_clock_insertion]}]
+    set sum [expr {$sum + [leaf_latency $pin [expr {$tile_clock_insertion + $clock_tile_estimate_lead}]]}]
   }
   expr {$sum / [llength $pins]}
 }
@@ -273,8 +308,30 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -allow_congestion
+# coarse pads fill part of each gap, round by round, until no gap holds one. Fine pads then fill
+# what is left, so that no tap stays early by up to two coarse pads, as it did. A fine pad that
+# overshoots makes a new latest tap, and every other tap then follows it, so none is rounded up
 set pads 0
+set fine 0
+set pad_cell $clock_pad_buffer
 set pad_delay [expr {$clock_pad_delay * $clock_pad_margin}]
+proc add_pads {} {
+  global tap_sinks latency padded latest pad_cell pad_delay fine block clock_sram_lead clock_pad_share
+  set any 0
+  dict for {tap pins} $tap_sinks {
+    set target [expr {[string match sram* $tap] ? $latest - $clock_sram_lead : $latest}]
+    set gap [expr {($target - $latency($tap)) / $pad_delay}]
+    set padded($tap) [expr {max(0, int(($fine ? 1.0 : $clock_pad_share) * $gap))}]
+    # pads stand beside their tap, so that each drives only the tap
+    lassign [[$block findInst clk_tap_$tap] getLocation] tap_x tap_y
+    for {set i 0} {$i < $padded($tap)} {incr i} {
+      insert_buffer -buffer_cell $pad_cell -load_pins clk_tap_$tap/A -location [list [um $tap_x] [um $tap_y]] \
+        -buffer_name clk_pad_$tap -net_name clk_pad_net_$tap
+    }
+    incr any $padded($tap)
+  }
+  return $any
+}
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
   estimate_parasitics -global_routing
   set latest 0.0
@@ -292,25 +349,21 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     }
   }
   if {$added > 0} {
-    set pad_delay [expr {max($clock_pad_margin * $gained / $added, 5.0)}]
+    set pad_delay [expr {max($clock_pad_margin * $gained / $added, $fine ? 3.0 : 5.0)}]
   }
-  set any 0
-  dict for {tap pins} $tap_sinks {
-    set target [expr {[string match sram* $tap] ? $latest - $clock_sram_lead : $latest}]
-    set padded($tap) [expr {max(0, int($clock_pad_share * ($target - $latency($tap)) / $pad_delay))}]
-    # pads stand beside their tap, so that each drives only the tap
-    lassign [[$block findInst clk_tap_$tap] getLocation] tap_x tap_y
-    for {set i 0} {$i < $padded($tap)} {incr i} {
-      insert_buffer -buffer_cell $clock_pad_buffer -load_pins clk_tap_$tap/A -location [list [um $tap_x] [um $tap_y]] \
-        -buffer_name clk_pad_$tap -net_name clk_pad_net_$tap
-    }
-    incr pads $padded($tap)
-    incr any $padded($tap)
+  set any [add_pads]
+  if {$any == 0 && !$fine} {
+    set fine 1
+    set pad_cell $clock_pad_fine_buffer
+    set pad_delay [expr {$clock_pad_fine_delay * $clock_pad_margin}]
+    set any [add_pads]
   }
+  incr pads $any
   join_regions
   detailed_placement
   global_route -allow_congestion
-  puts [format "clock pads, round %d: %d added at %.1f ps each, latest tap %.0f ps" $round $any $pad_delay $latest]
+  puts [format "clock pads, round %d: %d %s added at %.1f ps each, latest tap %.0f ps" $round $any \
+    [expr {$fine ? "fine" : "coarse"}] $pad_delay $latest]
   puts "  [join [lmap tap [lsort [dict keys $tap_sinks]] {format %s:%.0f $tap $latency($tap)}]]"
   if {$any == 0} {
     break
@@ -327,7 +380,30 @@ set_dont_touch [get_cells {clk_trunk_* clk_west_* clk_tap_* clk_pad_*}]
 # placement estimates: on global routes it also buffers every net over the tiles
 estimate_parasitics -placement
 repair_design
+# the setup repair may hang registers on clock buffers of its own for useful skew. The latency
+# limit leaves no room for it: four such buffers took four registers 28 ps past every other flop.
+# They are taken out again, and their registers go back to the tree
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_timing -setup -setup_margin $cts_setup_margin
+set skew_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] || ![get_property [get_lib_cells -of_objects [get_cells $name]] is_buffer]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [get_property [get_pins $name/[[$iterm getMTerm] getName]] is_clock]} {
+      lappend skew_buffers $name
+    }
+  }
+}
+puts "useful-skew clock buffers taken out: [llength $skew_buffers]"
+if {[llength $skew_buffers] > 0} {
+  remove_buffers {*}$skew_buffers
+}
 repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement

@@ -138,7 +138,9 @@ set_max_transition [expr {$eco_slew_limit - $eco_slew_margin}] [current_design]
 set slew_pins {}
 with_output_to_variable slew_report {report_check_types -max_slew -violators}
 foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+  # a driver over the limit is mended at its loads, which the report lists too
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]
+      && [get_property [get_pins $pin] direction] eq "input"} {
     lappend slew_pins $pin
   }
 }

@@ -98,6 +98,8 @@ set clock_trunk_layers M6-M7
 set clock_trunk_cell INVx13_ASAP7_75t_SL
 set clock_trunk_step 120.0
 set clock_trunk_inset 4.0
+# the east branch runs eight rows north of the feed
+set clock_branch_offset 2.16
 # twice the default spacing
 set clock_trunk_spacing 0.072
 set clock_tap_buffer BUFx16f_ASAP7_75t_SL
@@ -112,9 +114,13 @@ set clock_pad_buffer BUFx4_ASAP7_75t_L
 set clock_pad_delay 25.0
 # pads are counted 20% slower than estimated, because extraction reads long chains of them slower
 set clock_pad_margin 1.2
-set clock_pad_rounds 8
+set clock_pad_rounds 10
+# the last gaps, under two coarse pads, take the fine pads
+set clock_pad_fine_buffer BUFx2_ASAP7_75t_SL
+set clock_pad_fine_delay 18.0
 set clock_pad_share 0.6
 set clock_sink_slew 30.0
+set clock_tile_estimate_lead 12.0
 set clock_max_skew 60.0
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
