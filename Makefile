@@ -89,12 +89,14 @@ CI_TARGETS := xprop-check check-floorplan-test tile-global-place tile-equiv chec
 
 ci: $(CI_TARGETS)
 
-# every level from RTL to GDS, then sign-off and the project's own checks
+# every level from RTL to GDS, then sign-off and the project's own checks. The top's small
+# hand-off views are built first, since sign-off compares the committed ones with them
+SIGNOFF_FLAGS ?=
 signoff: tile-views
-	signoff run signoff/oei_tile.toml
+	signoff run signoff/oei_tile.toml $(SIGNOFF_FLAGS)
 	python3 scripts/vt_share.py --def $(TILE_DIR)/final.def --max 28
-	$(MAKE) xprop-check top-final top-gds
-	signoff run signoff/oei_top.toml
+	$(MAKE) xprop-check top-final top-gds handoff-built
+	signoff run signoff/oei_top.toml $(SIGNOFF_FLAGS)
 	python3 scripts/vt_share.py --def $(TOP_DIR)/final.def --max 28
 	$(MAKE) top-flat-timing top-scan-shift top-well-taps top-well-taps-test top-gds-names top-gds-names-test
 

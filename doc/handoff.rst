@@ -88,7 +88,7 @@ Shift mode has models of its own. In shift, ``test_mode`` opens every clock gate
 Constraints
 -----------
 
-``oei_top_func.sdc`` and ``oei_top_shift.sdc`` are copies of the committed constraints. The chip applies their port budgets at the block's boundary, that is, to the neighbours' paths into and out of the block. The budgets count from the mean clock arrival at the registers behind the port (Integration notes, Port budgets), which the chip's clock balancing must hold the neighbours' registers to. The files source sign-off's SDC helper.
+``oei_top_func.sdc`` and ``oei_top_shift.sdc`` are copies of the committed constraints. The chip applies their port budgets at the block's boundary, that is, to the neighbours' paths into and out of the block. The budgets count from the mean clock arrival at the registers of the port's clock (Integration notes, Port budgets), which the chip's clock balancing must hold the neighbours' registers to. The files source sign-off's SDC helper.
 
 Scan description
 ----------------
@@ -140,7 +140,7 @@ Each check is a make target, and each has a test target that spoils one input an
 
 ``make handoff-check`` runs the three checks and ``make handoff-test`` their tests.
 
-Flat timing reads the model's own constraints, without clock uncertainty, without paths between the clocks and without bounds set on ports, with every port against the ideal edge of its clock at the clock port. Setup and hold are taken with the derates, the delays without. Every model figure must then lie within 5 ps of the flat one, either way. The largest gap seen so far was 2.9 ps, from reading the model's tables at zero slew and 10 fF. The tolerance stays below the constraints' 8 ps hold uncertainty, so an error that the check lets pass is smaller than the margin that every hold path keeps. A model arc that flat timing does not have, or the reverse, fails the check, except at the ``scan_out`` ports named above.
+Flat timing reads the model's own constraints, without clock uncertainty, without paths between the clocks and without bounds set on ports, with every port against the ideal edge of its clock at the clock port. Setup and hold are taken with the derates, the delays without. Every model figure must then lie within 5 ps of the flat one, either way. The largest gap on the layout of run ``oei_top_final_8`` was 2.55 ps (2.9 ps on earlier layouts), from reading the model's tables at zero slew and 10 fF. The tolerance stays below the constraints' 8 ps hold uncertainty, so an error that the check lets pass is smaller than the margin that every hold path keeps. A model arc that flat timing does not have, or the reverse, fails the check, except at the ``scan_out`` ports named above.
 
 An opening in an obstruction may reach at most 0.05 um beyond a pin, above the widest spacing of the pin layers.
 

@@ -11,7 +11,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_CHECKED := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 
-# model against flat timing, in ps either way; the largest gap seen on the signed-off layout was 3.3 ps
+# model against flat timing, in ps either way; the largest gap seen was 3.3 ps, and 2.55 ps on run oei_top_final_8
 HANDOFF_TOLERANCE := 5
 # the model keeps clock-to-output arcs of the scan outputs that func mode takes as false
 HANDOFF_EXEMPT := --model-only 'output_max:scan_out*'
@@ -30,7 +30,7 @@ HANDOFF_SMALL := $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/oei_t
 HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/oei_top_scan_cells.txt \
 	$(addprefix $(HANDOFF_DIR)/oei_top,.v .def .gds)
 
-.PHONY: handoff-check handoff-check-model handoff-check-abstract handoff-check-files \
+.PHONY: handoff-built handoff-check handoff-check-model handoff-check-abstract handoff-check-files \
 	handoff-test handoff-check-model-test handoff-check-abstract-test handoff-check-files-test handoff-views
 
 $(HANDOFF_DIR)/%: private THREADS := $(HANDOFF_THREADS)
@@ -95,6 +95,9 @@ $(HANDOFF_DIR)/oei_top_scan.json $(HANDOFF_DIR)/oei_top_scan_cells.txt &: \
 	python3 scripts/handoff_scan.py --top $(HANDOFF_DIR)/oei_top.v --block $(HANDOFF_TILE_VIEWS)/oei_tile.v \
 	  --def $(HANDOFF_DIR)/oei_top.def --shift-sdc constraints/oei_top_shift.sdc \
 	  --json $(HANDOFF_DIR)/oei_top_scan.json --cells $(HANDOFF_DIR)/oei_top_scan_cells.txt
+
+# the small views as built, which sign-off compares with the committed ones
+handoff-built: $(HANDOFF_SMALL)
 
 # the small views, copied to the committed views folder
 handoff-views: $(HANDOFF_SMALL)

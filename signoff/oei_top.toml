@@ -100,3 +100,16 @@ reason = "the Boys position wraps from 126 to 0, so index 127 never occurs"
 module = "oei_seq_element"
 text = ["stage <= factors == 2'd0 ? 3'd7 : 3'd1"]
 reason = "a nuclear element with more than four terms has a direction of nonzero degree, so factors is at least 1 where its second group of terms begins"
+
+# hand-off views of the top, committed by make handoff-views and built again by make handoff-built
+[[rebuilt]]
+committed = "views/oei_top/oei_top.lef"
+built = "build/handoff/oei_top.lef"
+
+[[rebuilt]]
+committed = "views/oei_top/oei_top_*.lib"
+built = "build/handoff/oei_top_*.lib"
+
+[[rebuilt]]
+committed = "views/oei_top/oei_top_scan.json"
+built = "build/handoff/oei_top_scan.json"
