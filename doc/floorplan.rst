@@ -174,7 +174,7 @@ An earlier floorplan fenced every other cell into the west region. Each spine re
 Pins
 ----
 
-All ports except ``clk`` leave the west edge between the two macro rows, from 87.72 um to 180.60 um, so that they enter the control logic directly. They are grouped by interface in the order of the data flow, from north to south, and each group takes a stretch of the edge in proportion to its pin count. Pins are placed on M4 at least two tracks apart, and on M6 where M4 runs out of room.
+All ports except ``clk`` leave the west edge between the two macro rows, from 87.72 um to 180.60 um, so that they enter the control logic directly. They are grouped by interface in the order of the data flow, from north to south, and each group takes a stretch of the edge in proportion to its pin count. Pins are placed on M4 at least two tracks apart, and on M6 where M4 runs out of room. The stretches are the placer's regions; in run ``oei_top_final_8`` every pin went on M4, between y = 91.79 and 159.56 um, with the groups in this order.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ The tile's grid ends in M6 straps, which are its supply pins. The top joins them
    * - M9
      - 2.0
      - 25.0
-     - whole die, VDD at x = 12.5 + 25k um and VSS 12.5 um further east
+     - whole die, VDD centred at x = 14.66 + 25k um and VSS 12.5 um further east
 
 The pitch is that of one net, with VDD and VSS straps alternating at half of it. Vias between M6 and M7 use a cut pitch of 0.078 um and vias between M8 and M9 a cut pitch of 0.114 um, because the default arrays break the kit's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so the drop analysis sets them to 8.4e-3 and 8.9e-3 kohm/um.
 
@@ -256,9 +256,11 @@ The die is fed through bumps on M9, on a 50 um grid for each rail. VDD bumps sta
 Clock trunk
 -----------
 
-``clk`` enters at the southeast corner and runs north through the edge margin to the first trunk stage, 4 um inside the east end of the spine at its middle height. From there the trunk runs west along the spine in ten equal stages of 106.9 um, each an INVx13 SLVT, and its last stage stands in the middle of the west region (x = 103.25 um). The trunk nets reach no register, so the router keeps them on M6 and M7, at the default width and twice the default spacing (0.072 um). A trunk of 0.16 um width was routed before. Sign-off's extraction prices every wire at the one width that the kit's extraction rules list for its layer, so it read that trunk at five times the resistance per micron that the router gave it, and the tree had been balanced on figures that sign-off did not see.
+``clk`` enters at the southeast corner and runs north through the edge margin to the trunk's feed, 4 um inside the east end of the spine at its middle height. The feed runs west along the spine's middle line to a root halfway from there to the middle of the west region (x = 584.2 um). From the root one branch runs west to the middle of the west region (x = 103.2 um) and one back east to the east end, eight rows north of the feed. Each branch has five stages of 96.2 um and the feed six, each an INVx13 SLVT, so the trunk has 16 stages and 11 lie between the clock pin and either end. No tap is then more than half the run from the root. A single trunk from the east end to the west region, as routed before, left the west tiles 89 ps after the east ones at FF, because the trunk's wire delay changes far less between the corners than the pad cells that balance the east taps against it (run ``oei_top_final_7``).
 
-Taps and drivers hang on the trunk stage just east of them, so that no branch runs back east along the trunk. A tap on an odd number of inverters is an INVx13 and one on an even number a BUFx16f, so every tap drives the true clock.
+The trunk nets reach no register, so the router keeps them on M6 and M7, at the default width and twice the default spacing (0.072 um). A trunk of 0.16 um width was routed before. Sign-off's extraction prices every wire at the one width that the kit's extraction rules list for its layer, so it read that trunk at five times the resistance per micron that the router gave it, and the tree had been balanced on figures that sign-off did not see.
+
+Taps and drivers hang on the branch stage nearer the root than them, so that no branch runs back toward the root along the trunk. The feed carries no tap. A tap on an odd number of inverters is an INVx13 and one on an even number a BUFx16f, so every tap drives the true clock.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +280,7 @@ Taps and drivers hang on the trunk stage just east of them, so that no branch ru
      - the registers in that region
    * - ``west`` taps, named by column and row
      - at the mean place of their sinks, fed by one of four inverting column drivers on the trunk's line
-     - the registers of one cell of a 4 x 6 grid over the west region, for each cell that holds any (eleven in this run)
+     - the registers of one cell of a 4 x 6 grid over the west region, for each cell that holds any (eleven in run ``oei_top_final_8``)
    * - ``gate0`` to ``gate8``
      - at the mean place of the gated registers
      - one clock gate, swapped for ``ICGx3_ASAP7_75t_SL`` before the tree, whose own tree is built below it
@@ -288,9 +290,9 @@ Taps and drivers hang on the trunk stage just east of them, so that no branch ru
 
 Tiles get taps of their own, because a tile's pin must be early by the tile's insertion delay, and a tree that balanced a tile pin against registers would delay the registers by that much. The tree builder grows a tree under each register tap and under each clock gate's output, and leaves the trunk, the tile taps and the SRAM taps as they stand. The netlist's ``ICGx1_ASAP7_75t_L`` gates drove trees three levels deep, 80 to 126 ps below the gate, and the stronger gate of the same function takes one level off.
 
-Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (178 ps). A tap that arrives early gets BUFx4 pad buffers beside it, each round filling 60% of its gap to the latest tap, until no tap is more than one pad delay early. An SRAM tap is balanced to 40 ps ahead of the latest tap, so that each macro is clocked early enough to meet its 50 ps hold without delay cells and within the skew limit.
+Every flop is balanced to one latency. The taps' latencies are read from a global route, because the trunk's layers and width are not in the placement estimate. At a tile's clock pin the tile's own insertion delay counts, read from the max_clock_tree_path arc of its slow view at a slew of 30 ps (175.5 ps in run ``oei_top_final_8``). The estimate reads each register tree about 20 ps slower than extraction does, and a tile pin, which hangs on its tap directly, only about 5 ps slower, so a tile is counted 12 ps later than its estimate (``clock_tile_estimate_lead``). A tap that arrives early gets coarse pads (BUFx4, LVT) beside it, each round filling 60% of its gap to the latest tap, with each pad counted 20% slower than its measured delay. When a round adds no coarse pad, fine pads (BUFx2, SLVT, counted at 18 ps with the same margin) fill each gap with the whole pads that fit. A fine pad is never rounded up, because a tap that overshoots becomes the latest tap and every other tap then follows it. An SRAM tap is balanced to 40 ps ahead of the latest tap, so that each macro is clocked early enough to meet its 50 ps hold without delay cells and within the skew limit. The tree stage's setup repair may hang registers on clock buffers of its own for useful skew, and the stage takes such buffers out again, because the latency limit leaves no room for them.
 
-The figures below are from flat timing of the routed top after its ECO stage (run ``oei_top_eco_1``) on extracted parasitics, with the tiles' flops reached through their own trees. The ECO leaves the tree as it was: run ``oei_top_final_4``, before it, gave 448.9 ps for the earliest flop at SS and the same figures otherwise.
+The figures below are from flat timing of the routed top after its ECO stage (run ``oei_top_final_8``) on extracted parasitics, with the tiles' flops reached through their own trees. At SS the earliest flops are the SRAMs and the latest those of tiles 4 and 11. At FF the earliest are tiles 3 and 10, next to the root, and the latest the west taps of the top.
 
 .. list-table::
    :header-rows: 1
@@ -301,15 +303,15 @@ The figures below are from flat timing of the routed top after its ECO stage (ru
      - Latest (ps)
      - Skew (ps)
    * - SS
-     - 449.0
-     - 539.5
-     - 90.6
+     - 528.4
+     - 586.8
+     - 58.4
    * - FF
-     - 293.9
-     - 375.2
-     - 81.3
+     - 374.0
+     - 452.1
+     - 78.1
 
-The tree stage's estimate read 453 to 539 ps for the same layout, close to the extracted figures. The tree of the first route of the real netlist (run ``oei_top_final_2``, before run ``oei_top_cts_3``) gave 551 to 636 ps at SS.
+The tree stage's estimate put the register and tile taps of the same layout at 586 to 607 ps. With the single trunk (run ``oei_top_final_7``) flat timing read 482.1 to 580.4 ps at SS and 318.6 to 443.9 ps at FF, a skew of 98.2 and 125.3 ps.
 
 Scan
 ----
@@ -327,10 +329,10 @@ The top's own flops become scan flops (SDFH) right after the floorplan, before t
      - 7,791 to 7,798
      - through the seven tiles of the north and south row
    * - 16 to 22
-     - 740 or 741
+     - 782
      - the top's flops on ``clk``
    * - 23
-     - 357
+     - 280
      - the top's flops on ``apb_clk``
 
 The SDFH has only an inverted output, so a chain inverts once for every flop. A shift simulation of the routed netlists traces each chain through buffers, inverters and the tiles to find its length and polarity, and then checks that a pattern comes out of ``scan_out`` after exactly that many edges, with ``scan_en`` and ``test_mode`` high. ``scan_en`` is buffered by the repair after placement, with at most 38 loads on a net but up to 23 buffers deep.
@@ -343,4 +345,4 @@ Signals use M2 to M7, and the clock trunk M6 and M7. Global routing keeps the wh
 Timing across the hierarchy
 ---------------------------
 
-The top is timed flat, with each tile as its routed netlist under its own parasitics, in one session for each corner and mode. The report gives, for every tile instance, the worst setup slack of the accumulator loop (the 128-bit add from ``u_acc_bank.acc`` back to itself), the insertion delay and skew of the flops of every tile and of the top, and the worst setup and hold over the design. A missing section or a figure that cannot be read fails the run. The tile's own clock insertion makes the top's ``clk`` arrive at a tile's pin early by about 178 ps, and the skew between a tile and the top's flops is visible only in this view.
+The top is timed flat, with each tile as its routed netlist under its own parasitics, in one session for each corner and mode. The report gives, for every tile instance, the worst setup slack of the accumulator loop (the 128-bit add from ``u_acc_bank.acc`` back to itself), the insertion delay and skew of the flops of every tile and of the top, and the worst setup and hold over the design. A missing section or a figure that cannot be read fails the run. The tile's own clock insertion makes the top's ``clk`` arrive at a tile's pin early by about 175 ps, and the skew between a tile and the top's flops is visible only in this view.

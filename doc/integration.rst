@@ -1,38 +1,135 @@
 Integration notes
 =================
 
-Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side.
+Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side. It balances the block's clock against the neighbouring engines, times the block from its Liberty models and connects its supplies on M8 and M9. The layout figures on this page are from run ``oei_top_final_8``. Sign-off's figures are from its whole run ``oei_top_signoff_4``, which judged the layout of run ``oei_top_final_7``, from before the clock tree was changed (Clocks).
 
-Views
------
+Placement
+---------
+
+The block is a rectangle of 1071.36 x 267.84 um, 286,953 um2 (the die area of ``build/oei_top/final.def``), four times as wide as it is high. Its origin is the southwest corner, and the abstract (Hand-off views, Abstract) gives it as a ``BLOCK`` of that size. Every port except ``clk`` leaves the west edge, grouped by interface in the order of the data flow. The pins are 0.084 x 0.024 um rectangles on M4, two tracks (0.096 um) apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 46 10 30
 
-   * - View
-     - Built by
-   * - GDS of the tile and the top
-     - ``make tile-gds`` and ``make top-gds``, merged from the routed DEF with the kit's cell GDS
-   * - LEF abstract of the tile
-     - ``make tile-views``
-   * - Liberty of the tile at SS, TT and FF
-     - ``make tile-views``, each corner written in a session of its own from constraints without a driving cell
-   * - netlists, SPEF, SDC
-     - ``make tile-views`` and the top's final stage
-   * - reference model
-     - ``model/`` (Python 3.11 with NumPy)
+   * - Group
+     - Ports
+     - Layer
+     - Place (um)
+   * - load
+     - ``load_valid``, ``load_ready``, ``load_first``, ``load_last``, ``load_data``
+     - M4
+     - west edge, y = 134.69 to 159.55
+   * - reset
+     - ``rst_n``, ``apb_rst_n``
+     - M4
+     - west edge, y = 134.40 and 134.50
+   * - APB
+     - ``apb_clk`` and the ``apb_*`` ports
+     - M4
+     - west edge, y = 126.43 to 134.30
+   * - result
+     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+     - M4
+     - west edge, y = 96.58 to 109.06
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - west edge, y = 91.78 to 96.48
+   * - clock
+     - ``clk``
+     - M7
+     - south edge, x = 1070.21 to 1070.24, at the southeast corner
+
+Positions are the lower edges of the pins as the abstract gives them. M1 to M7 are obstructed over the whole die except for an opening round each pin, so the chip routes over the block on M8 and M9 only.
+
+Supplies
+~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on every strap of the block's M8 and M9 mesh, as the abstract gives them, so that the chip's mesh can join them on either layer. Each strap is 2 um wide and crosses the whole die. M8 and M9 hold no signal wire and no other shape of the block, and a chip wire over the block on these layers must keep clear of the straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Layer
+     - Direction
+     - ``VDD`` straps, centred at
+     - ``VSS`` straps, centred at
+   * - M8
+     - horizontal
+     - y = 14.66 + 12.5k um, 21 straps
+     - y = 20.91 + 12.5k um, 20 straps
+   * - M9
+     - vertical
+     - x = 14.66 + 25k um, 43 straps
+     - x = 27.16 + 25k um, 42 straps
+
+Bumps
+~~~~~
+
+The static drop inside the block was analysed with the supplies fed at assumed bump positions on M9, on a 50 um grid for each rail, with ``VDD`` bumps at (12.5 + 50i, 12.5 + 50j) um and ``VSS`` bumps at (50 + 50i, 37.5 + 50j) um from the block's origin, 132 and 105 of them over the die. Each 16 um pad covers an M9 strap of its own net. Sign-off feeds each rail at three points on that strap, 6 um apart along it, which ``scripts/bump_sources.py`` writes into ``signoff/oei_top.bumps.toml`` from the same figures. The chip's bump map must place a pad over each of these points, or the drop must be analysed again with the chip's own positions.
+
+Clocks
+------
+
+``clk`` must enter at the southeast corner, where the chip's clock spine drops. Inside the block it runs north to a feed 4 um inside the east end of the spine, which carries it west along the spine's middle line to a root at x = 584.2 um. From the root one branch runs west to the middle of the west region and one back east to the east end. Every tap hangs on the branch, so no tap lies more than half the run from the root. Pad buffers beside each tap balance every flop of both levels, the tiles' flops included, to one insertion delay within the specification's 595 ps (Floorplan, Clock trunk). With the earlier single trunk from the east end (run ``oei_top_final_7``) the skew through the hierarchy was 125.3 ps at FF, and the root midway brings it to 78.1 ps, so the 100 ps target now holds at both corners.
+
+``apb_clk`` comes from the management processor and has no phase relation to ``clk``. Its tree is built by the tree builder alone, from the pin at the west edge. Both clocks must run while either reset is asserted (Resets).
+
+The insertion delays below come from flat timing of both levels on the routed layout (``make top-flat-timing``, reports ``flat_slow_func.rpt`` and its like in ``build/oei_top/reports/``), which read the committed constraints, with their 5% derates and the ``BUFx4_ASAP7_75t_L`` driving cell on every input, the clock pins included. Func and shift mode give the same figures. The reports list every clock tap and tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Flat timing, run ``oei_top_final_8``
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``, all 130,183 flops of both levels
+     - 528.4 to 586.8, skew 58.4
+     - 374.0 to 452.1, skew 78.1
+   * - ``clk``, the top's own flops and SRAMs
+     - 528.4 to 583.2
+     - 384.5 to 452.1
+   * - ``clk``, the tiles' flops
+     - 535.7 to 586.8
+     - 374.0 to 437.8
+   * - ``apb_clk``
+     - 103.6 to 110.4, skew 6.8
+     - 62.9 to 65.9, skew 3.1
+
+The Liberty models (Hand-off views, Timing models) give the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock, the earliest and latest arrival at any register of both levels. These are nominal, without derates, and count from an ideal edge at the clock pin, so the chip derates them itself. The figures below are the rising-edge values at zero input slew, the point that ``make handoff-check`` compares with flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Func models of ``oei_top_final_8``
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``, min to max
+     - 421.7 to 529.9
+     - 356.9 to 450.6
+     - 314.1 to 418.9
+   * - ``apb_clk``, min to max
+     - 69.7 to 80.0
+     - 55.6 to 62.6
+     - 47.9 to 53.0
+
+The minimum is the earliest arrival on the early path, and the maximum the latest on the late path. Even without derates, the two paths' arrivals differ at the registers, so the models' range is wider than the block's skew. On the late path alone, nominal and from an ideal edge, ``clk`` reaches the registers at 474.3 to 529.9 ps at SS and 344.6 to 418.9 ps at FF, and on the early path alone at 421.7 to 489.8 ps and 314.1 to 368.5 ps (``make handoff-check-model``, whose flat sessions gave every insertion figure of the func models exactly).
 
 Port budgets
 ------------
 
-The budgets count from the mean arrival of the port's clock at the registers behind the port. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF.
+The budgets count from the mean arrival of the port's clock at the block's registers, clock gates left out, and the register nearest that mean is the reference of every budget. The chip's clock balancing must hold the neighbours' registers at that mean. The model sessions of run ``oei_top_final_8`` (``make handoff``, nominal and from an ideal edge) put the mean arrival of ``clk`` at 481.4 ps at SS, 398.3 ps at TT and 357.7 ps at FF, and that of ``apb_clk`` at 76.3, 59.9 and 50.8 ps. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF. A budget is the latest arrival at an input or the latest required time at an output. The earliest is 0 ps at every port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 44 18 38
 
-   * - Ports
+   * - Ports, func mode
      - Budget
      - Clock
    * - ``load_*``, both directions
@@ -41,26 +138,170 @@ The budgets count from the mean arrival of the port's clock at the registers beh
    * - ``res_*``, both directions
      - 500 ps
      - ``clk``
-   * - ``apb_*``
+   * - ``apb_*``, ``apb_rst_n``
      - 4 ns
      - ``apb_clk``
-   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 40% of the period
-     - ``clk``, chain 23 on ``apb_clk``
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
+     - 445 ps (40% of the period)
+     - ``clk``
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - 4 ns
+     - ``apb_clk``
 
-``rst_n`` and ``apb_rst_n`` are asynchronous. Their assertion is bounded to one cycle of their clock after the budget, and their release is synchronized inside the block.
+``rst_n`` and ``apb_rst_n`` are asynchronous. Their assertion is bounded to one cycle of their clock after the budget, and their release is synchronized inside the block. In func mode ``scan_en`` and ``test_mode`` are held low, and ``scan_out[22:0]`` are false paths for setup. In shift mode both clocks run at 10 ns and every port has a budget of 4 ns, with ``scan_en`` against both clocks. The packaged SDC of each mode holds these budgets (Hand-off views, Constraints).
 
-Clocks
+Resets
 ------
 
-``clk`` must enter at the southeast corner, where the chip's clock spine drops. The block's tree delivers it to every flop, including the tiles' flops, at one insertion delay within the specification's 595 ps, so that the four engines can share one spine tap with the neighbouring engines. ``apb_clk`` comes from the management processor and has no phase relation to ``clk``. Both clocks must run while either reset is asserted (Interface, Resets).
+The two resets are independent, and neither order of assertion or release is required. Each takes effect at the first rising edge of its own clock after its input falls, and ends at the third rising edge after the input rises (Interface, Resets). Each must be held low for at least 64 cycles of ``clk`` and 4 cycles of ``apb_clk``, with both clocks running. At power-up both can be asserted together, as the testbench does. An APB access or a stream transfer may start in the first cycle after its domain's reset ends.
+
+Each reset is registered in its own domain, and that register gates ``load_ready``, ``res_valid`` and ``apb_pready``, so these outputs fall at the first clock edge after the reset is asserted and never change between edges (Design review, R2-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect on a job in flight
+   * - ``rst_n`` alone
+     - The job stops. Its results not yet streamed are lost, and every table's and buffer's tag becomes invalid, so the host must load the Boys tables, the pair table and the charge buffer again. The APB domain reports the job with ``STATUS.ABORTED`` set and ``BUSY`` clear, which raises ``apb_irq`` when enabled (Design review, R2-3). A packet cut by the reset is discarded, and after the release the load unit drops beats up to the next ``load_first``, so the NoC must send each unfinished packet again from its header (Design review, R2-5).
+   * - ``apb_rst_n`` alone
+     - The APB registers are cleared, ``IRQ_ENABLE`` included. The job runs on and streams its results, but its completion is not reported. ``STATUS.BUSY`` reads 1 after the release until the core has confirmed that it is idle, so the host can start a new job once ``BUSY`` reads 0 (Design review, R2-3).
+   * - both
+     - Everything is cleared as for each alone.
+
+``test_mode`` bypasses the reset synchronizers, so in test the chip's test controller drives both resets directly, and it holds them released during shift.
+
+Registers and streams
+---------------------
+
+The management processor drives the block over APB without wait states. The register file holds an identification word, a control register with ``START`` and ``CLEAR``, a status register (``BUSY``, ``DONE``, ``OVERFLOW``, ``ABORTED``, ``REJECTED``), an interrupt enable, the job descriptor from 0x010 to 0x034 (operator and shell classes, counts, accumulator window, tags and the multipole origin) and the element count of the last job. Reads of unlisted addresses, writes to read-only registers and writes to the descriptor while ``BUSY`` is set are answered with ``apb_pslverr``. The full map is in Interface, APB registers.
+
+A job runs as follows:
+
+1. The host loads the three Boys tables once after each ``rst_n``, then a pair table and, for nuclear attraction, a charge buffer, each with a tag.
+2. It writes the descriptor, naming the buffers and their tags, and sets ``CTRL.START``.
+3. The job waits with ``BUSY`` set until its buffers hold complete loads with those tags and a result buffer is free (Interface, Job admission), then runs and streams its elements.
+4. ``STATUS.DONE`` is set, and ``apb_irq`` raised when enabled, once the last element is in the result buffer.
+
+A ``START`` with a field out of range, or while ``BUSY`` is set, sets ``REJECTED`` and starts nothing.
+
+The load stream takes 256-bit beats with ready and valid. A packet is a header beat, marked by ``load_first``, and data beats up to the one marked ``load_last``. The header gives the kind of table or buffer, its index, the first word address, the word count (1 to 256) and the tag. A tag becomes valid only when exactly the word count has arrived. While a job runs, a packet into a buffer that the job reads waits after its header, with ``load_ready`` low, until the job has read its last word. The header fields, the word formats and the rules where loads meet other traffic are in Interface, Load stream.
+
+The result stream gives 128-bit beats with ready and valid, two FP64 elements to a beat (element ``2i`` in the low half) and ``res_last`` on a job's last beat. Jobs stream in start order, and ``res_valid`` and ``res_data`` hold while ``res_ready`` is low (Interface, Result stream).
+
+Scan
+~~~~
+
+Every flop except the four reset synchronizer stages is on one of 24 chains, 16 through the tile rows and 8 through the top's own flops. In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high and both resets are held released. Chains 0 to 22 shift on ``clk`` and chain 23 on ``apb_clk``. The shift simulation of run ``oei_top_final_8`` (``make top-scan-shift``) traced these lengths and shifted every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Flops each
+     - Clock
+   * - 0 to 15
+     - 7,791 or 7,798
+     - ``clk``, seven tiles of the north or south row
+   * - 16 to 22
+     - 782
+     - ``clk``
+   * - 23
+     - 280
+     - ``apb_clk``
+
+Some chains invert the bit shifted in and some do not. The scan description (Hand-off views, Scan description) gives each chain's length, polarity, clock and pins for the tester flow, and lists every scan flop in chain order. Hold at ``scan_in`` and ``scan_en`` does not depend on the shift period, so the chip must time it with the shift models.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on an M8 and M9 mesh. The static drop inside the block was analysed with feed points at assumed bump positions on M9, ``VDD`` at (12.5 + 50i, 12.5 + 50j) um and ``VSS`` at (50 + 50i, 37.5 + 50j) um from the block's origin, with the specification's macro powers of 4.0 mW for each 256x256 macro and 1.2 mW for each 256x64 macro. Sign-off read a worst drop of 1.29% (9.0 mV) on the final layout (runs ``oei_top_signoff_2`` and, after the ECO stage, ``oei_top_signoff_3``). The chip's bump map must place a pad over each of these points, or the drop must be analysed again. Sign-off feeds each rail at three points, 6 um apart, on the M9 strap of its net that each 16 um pad covers (VDD straps centred at 14.66 + 25k um, VSS straps at 27.16 + 25k um), which ``scripts/bump_sources.py`` writes into ``signoff/oei_top.bumps.toml`` from the same figures. The specification's 3% per rail is shared as 1% inside the tile and 2% in the top's grid.
+The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh above. The specification's static drop of 3% per rail is shared as 1% inside the tile and 2% in the top's grid.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
 
-Scan shift runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` high. The 24 chains are listed in Interface. ``test_mode`` bypasses the reset synchronizers, so the chip's test controller drives both resets directly during shift.
+   * - Figure
+     - Value
+     - Run
+   * - static drop, worst rail
+     - 1.29%, against 2%
+     - ``oei_top_signoff_4``
+   * - static drop inside the tile
+     - 0.27%, against 1%
+     - ``oei_tile_signoff_2``
+   * - power
+     - 63.3 mW
+     - ``oei_top_signoff_4``
+   * - SLVT share of cells, top
+     - 13.6% (7,741 of 56,778)
+     - ``oei_top_final_8``, ``scripts/vt_share.py``
+   * - SLVT share of cells, tile
+     - 3.0% (1,108 of 37,213)
+     - ``oei_tile_final_8``, record "Threshold flavours of the placed cells"
+
+Sign-off's power check simulated the bench's workload run (``test=workload``, (d|d) nuclear attraction over 256 charges) on the final netlist in func mode, with ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, and took the power at the typical corner (TT, 0.7 V) with extracted parasitics. Glitches are not counted. Each SRAM macro is counted at the specification's budget, 4.0 mW for a 256x256 macro and 1.2 mW for a 256x64 macro. The drop analysis draws that power through the bump points above, so a chip workload that draws more, or other bump positions, needs the drop analysed again.
+
+Cell counts for the Vt mix leave out taps, fill and decaps. The top's share fell from 20.5% in run ``oei_top_final_7`` to 13.6%, and both levels are well inside the 28% limit. Leakage itself was not computed.
+
+Open items
+----------
+
+These are the known weaknesses of the block as delivered, with the run or record that shows each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Shown by
+   * - The top is not signed off. Its last whole run ended at SIGNOFF FAIL on the levels check alone, because the tile's whole run was still in progress when it read it, and the levels check alone passed afterwards. No whole run has judged the layout of ``oei_top_final_8`` yet, so the drop, power, DRC and sign-off timing figures on this page are from the layout before the new clock tree.
+     - ``oei_top_signoff_4``
+   * - Sign-off's n-well item at the top counts the tiles' n-wells without their taps (2,562, every row pair of the fourteen tiles) and stays a tool row in ``signoff/pending``. It was tried again with sign-off 1.6d on 2026-12-23 and still counts 2,562. The project's n-well check (``scripts/well_taps.py``, ``make top-well-taps``) stands in. It finds that every n-well of the tile (183) and of the top's own rows (962) holds a tap's well tie, and it fails with the tile's taps deleted or their n-select cleared.
+     - ``oei_top_signoff_4``, sign-off's lvs check alone; Design review, R3-3
+   * - The top's mutant checks are thin. Sign-off's own draw catches 27 of 30 and 14 of 20, exactly at the control bar. The draw of ``--seed 2`` catches 21 of 30, below the bar of 26, and its nine survivors are argued unreachable, unobservable or equivalent, with no test proposed. The draw of ``--seed 3`` catches 28 of 30 and 15 of 20.
+     - the mutant record, on the bench with its directed jobs
+   * - Sign-off's DRC has seen two draws of 584 of the die's 2,916 windows, both clean (its own and ``--seed 2``, on the layout of ``oei_top_final_7``). A third draw was not run.
+     - ``oei_top_signoff_4``; Design review, R3-7
+   * - Setup is thin. Flat timing reads +28.0 ps at SS, at the load port's inputs (``u_load.tag_valid[1]``), and sign-off read +16.9 ps on ``res_ready`` into ``u_result``. Hold at FF is +9.4 ps on ``u_result.res_data``. Both streams' budgets must be held by the chip as given.
+     - ``oei_top_final_8``; ``oei_top_signoff_4``
+   * - The SRAM macros have only typical views. Their paths at SS and FF are timed on those views with twice the cell derate, so figures that rest on them are estimates.
+     - the constraints of both modes
+   * - Sign-off's Boys latency goal is judged on the model's figure (8 cycles), which the bench prints. Monitors in every tile measure 9 cycles for the uncontended lookups, against the limit of 10, but sign-off refuses a bench that binds into the design, so they run only in the project's own runs.
+     - record "Top bench, measured Boys latency and throughput"; Design review, R3-1
+   * - The top bench took 41 and 42 s in sign-off's bench check under load, against the 40 s guidance.
+     - the same record; Design review, R3-8
+   * - The pair tables and charge buffers pass a 2:1 buffer select and the sequencer's feed select before the feed register, against the plan's rule that every macro output is registered before logic. The path meets the clock in the routed top.
+     - flat timing of ``oei_top_final_8``
+   * - The tile's feed clock gate takes its enable from the ``feed_valid`` input pin, not from an input register, so one enable path starts at the tile's boundary. It has 140.5 ps of slack in the tile alone. The top's flat timing covers it, but its slack there was not read out.
+     - record "Clock gating in the routed netlists"
+   * - The hand-off views have been checked in full once, by ``make handoff-check`` and ``make handoff-test`` on the layout of ``oei_top_final_7``. On the package of ``oei_top_final_8``, built by ``make handoff``, the model check passes for the func models at SS and FF, and the other checks and the tests have not been run to the end. The views are not committed to ``views/oei_top/``, and the release is not done.
+     - Hand-off views, Checks
+
+Building the views
+------------------
+
+Every view is rebuilt from the committed files by make. A stage is redone when the content of a committed input changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Result
+   * - ``make tile-views``
+     - the tile from RTL to GDS, with its LEF abstract, Liberty at SS, TT and FF, netlist, DEF and SPEF in ``build/oei_tile/views/``
+   * - ``make top-gds``
+     - the top's layout through the merged GDS in ``build/oei_top/`` (``final.def``, ``final.v``, ``final.spef``, ``final.gds``)
+   * - ``make handoff HANDOFF_RUN=NAME``
+     - the hand-off package in ``build/handoff/``: abstract, Liberty models of func and shift mode at SS, TT and FF, SPEF of each corner, netlist, DEF, GDS, the SDC of each mode, the scan description and a manifest naming the layout run ``NAME``
+   * - ``make handoff-views``
+     - the abstract, the models and the scan description copied to ``views/oei_top/``
+   * - ``make handoff-check``
+     - the models against flat timing, the abstract against the DEF, and the packaged files against the layout and sign-off
+   * - ``make handoff-test``
+     - each of those checks on a spoiled input, which must fail
+
+``make handoff`` fails without a run name, and its variables choose the layout, tile views and sign-off run that are packaged (Hand-off views, Building). The reference model is in ``model/`` (Python 3.11 with NumPy).

@@ -197,7 +197,7 @@ The tile count is set from the tile's first placement, because area grows from t
 
 Fourteen tiles came nearest the specification's 498,000 cells either way, so ``NUM_TILES`` was set to 14, seven in each row.
 
-Both levels have since been laid out. The top's synthesis for run ``oei_top_final_7`` gives 26,438 cells, and its layout adds the spine's repeaters, hold buffers and taps. The placed cells of that run and of the tile of run ``oei_tile_final_8`` are given below by kind. Logic from synthesis counts every cell that keeps its synthesized name, and fill and decap cells are left out.
+Both levels have since been laid out. The top's synthesis for run ``oei_top_final_8`` gives 26,438 cells, and its layout adds the spine's repeaters, hold buffers and taps. The placed cells of that run and of the tile of run ``oei_tile_final_8`` are given below by kind. Logic from synthesis counts every cell that keeps its synthesized name, and fill and decap cells are left out.
 
 .. list-table::
    :header-rows: 1
@@ -208,36 +208,36 @@ Both levels have since been laid out. The top's synthesis for run ``oei_top_fina
      - Top
    * - logic from synthesis
      - 31,008
-     - 25,821
+     - 25,824
    * - spine repeaters
      - 0
      - 10,344
    * - timing and design-repair buffers
      - 3,388
-     - 10,861
+     - 11,185
    * - hold buffers
      - 1,938
-     - 7,979
+     - 8,435
    * - clock cells
      - 544
-     - 457
+     - 437
    * - port buffers
      - 335
      - 523
    * - ECO cells
      - 0
-     - 6
+     - 30
    * - taps and end caps
      - 1,468
      - 8,712
    * - placed, with taps
      - 38,681
-     - 64,703
+     - 65,490
    * - placed, without taps
      - 37,213
-     - 55,991
+     - 56,778
 
-The timing and design-repair row includes the gates that timing repair remapped and the tie cells of design repair. The design, 14 tiles and the top, holds 606,237 placed cells with taps and 576,973 without, 108,237 (21.7%) and 78,973 (15.9%) more than the specification's 498,000. Against the estimate of 526,102, the tiles add 33,432 cells and the top 46,703, because the top's estimate held its logic alone, at 18,000 cells against the 26,438 of its synthesis. On these figures twelve tiles would come nearer (about 528,900 with taps and 502,500 without, with the top unchanged). ``NUM_TILES`` stays 14, the count set after the tile's first synthesis and placement and within the counts that two equal rows allow (12, 14 or 16), because the design is neither padded nor cut to meet a cell count.
+The timing and design-repair row includes the gates that timing repair remapped and the tie cells of design repair. The design, 14 tiles and the top, holds 607,024 placed cells with taps and 577,760 without, 109,024 (21.9%) and 79,760 (16.0%) more than the specification's 498,000. Against the estimate of 526,102, the tiles add 33,432 cells and the top 47,490, because the top's estimate held its logic alone, at 18,000 cells against the 26,438 of its synthesis. On these figures twelve tiles would come nearer (about 529,700 with taps and 503,300 without, with the top unchanged). ``NUM_TILES`` stays 14, the count set after the tile's first synthesis and placement and within the counts that two equal rows allow (12, 14 or 16), because the design is neither padded nor cut to meet a cell count.
 
 The throughput target scales with the count, to 13.125 micro-ops per cycle. With 14 tiles, 256 charges fill 18 steps and leave four charges for a nineteenth, so 3.8% of the lane slots of a (d|d) nuclear-attraction job are idle by the charge split alone.
 
@@ -246,7 +246,7 @@ The tile's core is sized for 58% utilization of the routed design (6,545 um2 of 
 Clock tree and power
 --------------------
 
-A buffered trunk runs from the southeast corner to the spine and west along it, with a tap for each tile column, one for the midpoint stage and one for the control region and SRAMs. The farthest sinks at the west end lie about 920 um of wire from the clock port. Repeated M6 wire costs about 0.39 ps/um at the slow corner, so the west sinks see about 510 to 535 ps. Every flop is therefore balanced to one target latency of about 520 ps at SS, against the specification's 595 ps and a skew of at most 100 ps. The tile's own insertion delay is at most 170 ps, and the top delivers ``clk`` to each tile's clock pin early by that delay, read from the tile's timing model. Hold at the SRAM inputs is met by clocking the macros slightly early within the skew limit.
+A buffered trunk runs from the southeast corner to the spine, west along it to a root halfway to the west region, and from the root west and back east, with a tap for each tile column, one for the midpoint stage and one for the control region and SRAMs. The farthest sinks at the west end lie about 920 um of wire from the clock port. Repeated M6 wire costs about 0.39 ps/um at the slow corner, so the west sinks see about 510 to 535 ps. Every flop is therefore balanced to one target latency of about 520 ps at SS, against the specification's 595 ps and a skew of at most 100 ps. The tile's own insertion delay is at most 170 ps, and the top delivers ``clk`` to each tile's clock pin early by that delay, read from the tile's timing model. Hold at the SRAM inputs is met by clocking the macros slightly early within the skew limit.
 
 The static IR-drop limit of 3% per rail is shared as 1% inside the tile and 2% in the top's grid, because the drops add. The tile's grid ends in M6 straps, which are its supply pins. The top joins them from M7 and carries power on an M8 and M9 mesh (Floorplan).
 

@@ -1,7 +1,7 @@
 Clock gating in the routed netlists
 ===================================
 
-Every clock gate is an ``oei_icg`` wrapper around one kit ICG cell. The flops behind each gate are found in the routed netlists of run ``oei_top_final_7`` (``final.v``) and of the tile of run ``oei_tile_final_8`` (``views/oei_tile.v``), at commit a280d2e with the record scripts as committed. ``make records`` runs ``scripts/records_clock_gating.py``, which writes every gate to ``build/records/clock_gating.txt``.
+Every clock gate is an ``oei_icg`` wrapper around one kit ICG cell. The flops behind each gate are found in the routed netlists of run ``oei_top_final_8`` (``final.v``) and of the tile of run ``oei_tile_final_8`` (``views/oei_tile.v``), at commit e2f54d6 with the record scripts as committed. ``make records`` runs ``scripts/records_clock_gating.py``, which writes every gate to ``build/records/clock_gating.txt``.
 
 A gate's flops are the clock pins reached from its ``GCLK`` through the tree's buffers and inverters. Its enable is followed back from ``ENA`` through buffers and inverters to the first other cell, and then through logic to the registers, ports and macro outputs that feed it. Registers are named by their RTL names, without the suffix that synthesis appends. A gate whose enable is not driven, and a flop behind two gates, fail the script.
 

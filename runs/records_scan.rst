@@ -1,7 +1,7 @@
 Scan chains of the routed netlists
 ==================================
 
-Every flop of both levels is traced to its chain in the routed netlists of run ``oei_top_final_7`` (``final.v``) and of the tile of run ``oei_tile_final_8`` (``views/oei_tile.v``), at commit a280d2e with the record scripts as committed. ``make records`` runs ``scripts/records_scan.py``, which writes this summary to ``build/records/scan.txt``. The list of every flop is written to ``build/records/scan_flops.txt`` and is not committed. Each of its lines gives the level, the chain, the position and the flop, where position 1 is the flop nearest ``scan_in``. The top's lines run through the tiles, so each tile's flops appear there under their instance (``g_tile[3].u_tile/...``).
+Every flop of both levels is traced to its chain in the routed netlists of run ``oei_top_final_8`` (``final.v``) and of the tile of run ``oei_tile_final_8`` (``views/oei_tile.v``), at commit e2f54d6 with the record scripts as committed. ``make records`` runs ``scripts/records_scan.py``, which writes this summary to ``build/records/scan.txt``. The list of every flop is written to ``build/records/scan_flops.txt`` and is not committed. Each of its lines gives the level, the chain, the position and the flop, where position 1 is the flop nearest ``scan_in``. The top's lines run through the tiles, so each tile's flops appear there under their instance (``g_tile[3].u_tile/...``).
 
 A chain is followed from ``scan_in[k]`` through buffers and inverters to the next scan input, and through each tile from its ``scan_in[j]`` to its ``scan_out[j]``. It must end at ``scan_out[k]``. A chain that stops, forks, loops or ends at another output fails the script, and so does a scan flop on no chain, a plain flop with no known reason, a chain that mixes clocks, a chain that ends on a synchronizer's first stage (``*u_sync.meta*``) or a chained flop whose scan enable does not come from ``scan_en``.
 
