@@ -119,3 +119,6 @@ xprop-check:
 	$(SIM) sim -f $(XPROP_DIR)/files.f --top oei_xprop_tb --seed 1 --timescale 1ns/1ps > $(XPROP_DIR)/run.log 2>&1 || { tail -5 $(XPROP_DIR)/run.log; exit 1; }
 	@tail -1 $(XPROP_DIR)/run.log | grep -qx "BENCH PASS" || { tail -5 $(XPROP_DIR)/run.log; exit 1; }
 	@echo "four-state check passed"
+
+# sim_bench FILES TOP PLUSARGS LOG: one run of a bench on one thread, whose outcome the caller judges
+sim_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 $(3) > $(4) 2>&1
