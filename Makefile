@@ -45,6 +45,7 @@ include tools/tools.mk
 -include flow/oei_tile_back.mk
 -include flow/oei_top.mk
 -include flow/records.mk
+-include flow/bench.mk
 -include flow/handoff.mk
 
 synth-tile: $(TILE_NETLIST)

@@ -63,8 +63,8 @@ Top
      - none: it blocks the west feed for one more cycle after each ``SPLIT`` and changes no value, and the bench has no fixed cycle reference against the model
      - survives
    * - ``oei_fadd_lzc.sv`` in tile 13: bit 1 of the count for a leading one 36 to 39 places down inverted
-     - none in the top's bench. The tile's ``test=arith`` cancels to every depth. The top needs ``mp_cancel`` of the third draw's table below (pair 13).
-     - survives
+     - ``mp_cancel`` in ``test=operators``, added for the third draw (Directed jobs of the top, below), whose pair 13 cancels to depth 37
+     - caught in the rerun of this draw
    * - ``oei_boys_server.sv``: reset value of ``read_valid``
      - none: after a reset the server sends one row of beats to the tile named by the unreset ``read_tile``, and every landing buffer is read only after the row of its own ``SPLIT`` has landed. This is argued, not proved.
      - survives
@@ -92,12 +92,14 @@ Result in sign-off's draw: 26 of 30 caught, and 14 of 20 in control logic, exact
    * - ``oei_tile_regfile`` 92, the feed hit of work register 18 in tile 4 stuck at 0
      - work feeds carry only addresses 0 and 4, so registers 8 to 47 are never fed
 
-Three of the last four show logic that no input reaches (the work-feed decode above register 7, lane 1's operand check for pair beats, the start condition of ``prepared_b``). The RTL is frozen, and these are listed for its owner rather than changed. The ``acc_wait[2]`` update is reached after all, by an overlap (p|p) job that no bench runs. The third draw at the top holds the same mutant, and its table below gives the test.
+Three of the last four show logic that no input reaches (the work-feed decode above register 7, lane 1's operand check for pair beats, the start condition of ``prepared_b``). The RTL is frozen, and these are listed for its owner rather than changed. The ``acc_wait[2]`` update does bind in an overlap (p|p) job with one pair, but the ``ACC`` that it holds back changes no value, as the third draw's table below explains.
+
+With the directed jobs of the further draws, this draw was run again at 54ba4e9 with the uncommitted bench changes (``signoff run signoff/oei_top.toml --only bench,mutants -j 4``). It catches 27 of 30 and 14 of 20. The new catch is the adder's count in tile 13, and the other survivors are those listed above.
 
 Further draws
 -------------
 
-Sign-off's ``--seed`` gives other draws from the same RTL. Seeds 2 and 3 were run at both levels. The tile's bench was given three directed runs for their survivors, and both draws were run again with them. The top's bench is not changed here, so each top survivor is answered with the stimulus and check that a test needs, or with the reason that no input reaches it. None of the proposed top tests has been run.
+Sign-off's ``--seed`` gives other draws from the same RTL. Seeds 2 and 3 were run at both levels. The tile's bench was given three directed runs for their survivors, and both draws were run again with them. Each top survivor was first answered with the stimulus and check that a test needs, or with the reason that no input reaches it. The top's bench was then given those tests (Directed jobs of the top, below), and both top draws were run again.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +128,20 @@ Sign-off's ``--seed`` gives other draws from the same RTL. Seeds 2 and 3 were ru
      - 19 of 20
    * - top
      - 2
-     - 2670ff8
+     - 2670ff8 before, 54ba4e9 with uncommitted bench changes after
      - 21 of 30
-     - not run again
+     - 21 of 30
      - 15 of 20
-     - not run again
+     - 16 of 20
    * - top
      - 3
-     - 2670ff8
+     - 2670ff8 before, 54ba4e9 with uncommitted bench changes after
      - 23 of 30
-     - not run again
+     - 28 of 30
      - 14 of 20
-     - not run again
+     - 15 of 20
 
-The RTL is the same at both commits. Both top draws fail the bar of 26 for all modules, and the third is exactly at the control bar.
+The RTL is the same at all three commits. The top's seed 2 still fails the bar of 26 for all modules. Its nine survivors there were argued unreachable, unobservable or equivalent before, and no test was proposed for any of them. Seed 3 now meets both bars.
 
 Directed runs of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +234,71 @@ Tile, seed 3
      - every directed run, whose micro-ops name the tile for read-out with ``red_en`` low
      - caught
 
+Directed jobs of the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tests are four jobs of the case generator and two changes to runs of the bench. The expected elements of every new job come from the model, as for the other jobs, and the jobs are appended after the existing ones, which keep their values. Each test was first run in the simulator against a copy of the RTL module with its mutant written in by hand (in the build folder, with the fault limited to the mutant's tile). Each copy failed the run that the test is in, except that of ``oei_seq`` for the ``acc_wait[2]`` update (Top, seed 3), and the frozen RTL passed all eleven runs. Sign-off's draws were then run at 54ba4e9 with the uncommitted changes to ``tb/oei_top_tb.sv``, ``tests/gen_cases.py`` and the case files, by ``signoff run signoff/oei_top.toml --only bench,mutants --seed N -j 4`` for seeds 2 and 3 and without ``--seed`` for the first draw, with no case file regenerated during any run. The generator's two new checks (the arguments T of ``boys_tiles`` and the negation of ``wrap_c``) were each seen to fail once on a copy of the generator with a charge moved or changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Test
+     - Run
+     - Stimulus and check
+   * - ``mp_cancel``
+     - ``test=operators``
+     - Multipole (s|s), moment (1, 0, 0), origin (1, 0, 0) and 14 pairs given as host values. Pair ``p`` has ``Px`` = 1 + 2\ :sup:`-d` and ``K`` = 2\ :sup:`d` (1 + p/16), so that ``Px - Ox`` cancels to depth ``d`` in tile ``p`` and each term is exactly 1 + p/16. ``d`` is 17 in tile 11 and 37 in tile 13, and the other tiles cancel to depths from 1 to 52.
+   * - ``mp_dp_xx``
+     - ``test=operators``
+     - Multipole (d|p), moment (2, 0, 0), one pair. Element 0, (xx|x), takes the program of key 38 along x in lane 0. One pair is enough, because the first element task of the job always goes to lane 0.
+   * - ``boys_tiles``
+     - ``test=boys``
+     - Nuclear (s|s) with the pair of ``boys_edges`` and 14 charges at P + (a, b, c)/64, T = 2045/64 in tile 3 and T = 1/64 in tile 13, which the generator checks exactly. It was proposed with the class of ``boys_edges``, but both faults change ``F_0`` already, and (s|s) takes 1,792 micro-ops in 289 cycles of the model where (d|d) would take 38,906 in 3,044.
+   * - ``wrap_c``
+     - ``test=overflow``
+     - ``wrap_a`` with every charge negated and the same window, so that tile 4 takes two positive contributions of at least 2\ :sup:`126` (charges 4 and 18) and wraps up once. The generator checks that its element is exactly the negative of ``wrap_a``'s. It was proposed with 6.0 and -5.9 exchanged between even and odd charges, which leaves the charge at each position with another magnitude and would need the window's bound checked again.
+   * - flow order
+     - ``test=flow``
+     - ``late_pair`` and ``stale`` now run first, so that ``long_ov`` starts after a job that has read all its words. After the loads into the other buffers, ``next_ov``'s header is sent to pair table 0, ``load_ready`` must stay low for the next 64 cycles, and then its words follow. No job or check was removed.
+   * - reset release
+     - ``test=apb_reset``
+     - The reset while idle is released 0.05 ns after an ``apb_clk`` edge. ``apb_pready`` must be low 0.05 ns after the second edge that follows and high after the third, and the access in the first cycle after the reset follows as before.
+
+The copy of ``oei_acc_bank`` stuck the comparison at 1 for all four accumulators of tile 4, and sign-off's report names only the array ``wrap``. Its mutant was caught by ``test=overflow`` after ``wrap_c`` was added, so it reaches accumulator 0, the only one that ``wrap_c`` fills.
+
+The new work is about 1,650 cycles of the model in four short jobs. CPU times moved too much with the machine's load to compare (the sums of the eleven runs in sign-off's bench check were 23.9 s before, at a load average of 1.3, and 23.9 to 32.5 s after, at 4 to 8), so the runs were compared by their instruction counts under callgrind, on the bench binaries that sign-off's bench check had built from 54ba4e9 and from the changed files. Both were run with the new case files, which the old bench reads as before. The other six runs are unchanged to within 0.01%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Run
+     - Before (10\ :sup:`9` instr.)
+     - After
+   * - ``test=operators``
+     - 17.50
+     - 18.32
+   * - ``test=overflow``
+     - 7.37
+     - 7.98
+   * - ``test=boys``
+     - 4.66
+     - 5.01
+   * - ``test=flow,backpressure=40,gaps=30,seed=3``
+     - 7.08
+     - 7.09
+   * - ``test=apb_reset,seed=6``
+     - 5.05
+     - 5.05
+   * - all eleven runs
+     - 114.10
+     - 115.88 (+1.6%)
+
+At the 41 to 42 s that sign-off reported for the bench under load before, 1.6% is about 0.7 s more, so the 40 s guidance is still met only when the machine runs at its best.
+
+What stays open: the top's seed 2 fails the bar for all modules at 21 of 30, with no test proposed for its survivors, and the ``acc_wait[2]`` update of seed 3 and the first draw stays a survivor on the strength of a model search. The hand-made copies show that each test reaches its fault, and sign-off's draws show that it catches sign-off's mutant, but neither proves that a test catches every form of the fault.
+
 Top, seed 2
 ~~~~~~~~~~~
 
@@ -275,8 +342,8 @@ Tiles are named by their index. Pair ``p`` of an overlap, kinetic or multipole j
      - Zeros shift into ``mul_pipe`` in every cycle of a reset and after it until the next job, so the old bits leave within five cycles and write only work registers, which every job writes before it reads them.
      - unobservable, argued
    * - ``oei_acc_bank.sv:146``, tile 4: ``wrap[i] == 12'h7FF`` stuck at 1
-     - Reachable. In ``test=overflow``, add ``wrap_c``, ``wrap_a`` with the charges' signs exchanged (charge ``c`` of -5.9 for even ``c``, 6.0 for odd), same window. Tile 4 then takes two positive contributions of at least 2\ :sup:`126` (charges 4 and 18) and counts one wrap up. The mutant sets the overflow flag instead, so ``STATUS.OVERFLOW`` and element 0 differ from the model.
-     - proposed
+     - ``wrap_c`` in ``test=overflow``: ``wrap_a`` with every charge negated, same window. Tile 4 takes two positive contributions of at least 2\ :sup:`126` (charges 4 and 18) and counts one wrap up, where the mutant sets the overflow flag instead. The proposal exchanged 6.0 and -5.9 between even and odd charges, which changes the magnitudes at each position, so the negation was used.
+     - caught
    * - ``oei_acc_bank.sv:153``, tile 2: ``wrap[i] == 12'h800`` stuck at 0
      - It needs 2049 wraps down in one accumulator in one pass, that is more than 4096 contributions of nearly -2\ :sup:`127`. No job within the bench's 40 seconds comes near that. The tile's ``part=saturate`` catches it.
      - no short test
@@ -304,26 +371,26 @@ Top, seed 3
      - Work beats carry only addresses 0 and 4. The tile's ``test=sources`` feeds every address.
      - unreachable, argued
    * - ``oei_fadd_lzc.sv:22``, tile 11: the found bit of position 16 stuck at 1 in the merge of the count
-     - Reachable. In ``test=operators``, add ``mp_cancel``: multipole, (s|s), moment (1, 0, 0), origin (1, 0, 0), 14 pairs given as host values, with ``Px`` of pair 11 set to 1 + 2\ :sup:`-17` and of pair 13 to 1 + 2\ :sup:`-37`. The direction program's ``Px - Ox`` then cancels to depth 17 in tile 11 (this mutant gives 16) and to depth 37 in tile 13 (the first draw's survivor gives 39), and element 0 differs from the model.
-     - proposed
+     - ``mp_cancel`` in ``test=operators``. The direction program's ``Px - Ox`` cancels to depth 17 in tile 11 (this mutant gives 16) and to depth 37 in tile 13 (the first draw's survivor gives 39), and element 0 differs from the model.
+     - caught
    * - ``oei_tile_special.sv:80``, tile 3: ``a_exponent == EXPONENT_SIXTEEN`` inverted in ``split_saturated``
-     - Reachable. In ``test=boys``, add ``boys_tiles``: the pair of ``boys_edges`` (p = 64) with 14 charges at P + (a, b, c)/64, so that T = (a\ :sup:`2` + b\ :sup:`2` + c\ :sup:`2`)/64, charge 3 at (44, 10, 3) and charge 13 at (1, 0, 0). In tile 3, T = 2045/64 must saturate (row 255, flag set), and the mutant requests row 0 with the flag clear, so the elements differ from the model.
-     - proposed
+     - ``boys_tiles`` in ``test=boys``, nuclear (s|s) with the pair of ``boys_edges`` (p = 64) and 14 charges at P + (a, b, c)/64, charge 3 at (44, 10, 3) and charge 13 at (1, 0, 0). In tile 3, T = 2045/64 must saturate (row 255, flag set), and the mutant requests row 0 with the flag clear, so element 0 differs from the model.
+     - caught
    * - ``oei_jobctl.sv:161``: ``running & ~job_start & job_busy`` stuck at 1 in ``reads_done``
-     - Reachable from the second job on, because ``job_reads_done`` stays high after a job until the next start. In ``test=flow``, after a job has finished, load and start ``long_ov`` (pair table 0), then send ``next_ov``'s pairs to pair table 0 at once. ``load_ready`` must stay low after the header until ``long_ov`` has read its pairs, and ``long_ov``'s results must match the model. The mutant takes the beats and overwrites the table in use.
-     - proposed
+     - Reachable from the second job on, because ``job_reads_done`` stays high after a job until the next start. ``test=flow`` now runs ``late_pair`` and ``stale`` before ``long_ov``, sends ``next_ov``'s header to pair table 0 while ``long_ov`` runs, and checks that ``load_ready`` stays low for 64 cycles after it. The mutant raises ``load_ready`` and would take the beats into the table in use.
+     - caught
    * - ``oei_seq_pair_index.sv:181``, lane 0, x: ``prepared_b[1]`` stuck at 1 in the match of key 38 for ``length``
-     - Reachable. In ``test=operators``, add ``mp_dp_xx``: multipole, (d|p), moment (2, 0, 0), any origin, two pairs. Element 0, (xx|x), needs key 38's program of length 28 in lane 0, which the mutant drops.
-     - proposed
+     - ``mp_dp_xx`` in ``test=operators``, multipole (d|p), moment (2, 0, 0), one pair. Element 0, (xx|x), needs key 38's program of length 28 in lane 0, which the mutant drops.
+     - caught
    * - ``oei_rst_sync.sv:11``, APB domain: ``meta_n`` never reset
-     - Reachable. The APB domain then leaves reset after the second ``apb_clk`` edge instead of the third. In ``test=apb_reset``, release ``apb_rst_n`` just after an ``apb_clk`` edge and check that ``apb_pready`` is still low after the second edge that follows and high after the third, as ``test=core_reset`` does for ``load_ready``.
-     - proposed
+     - The APB domain then leaves reset after the second ``apb_clk`` edge instead of the third. ``test=apb_reset`` now releases the reset while idle just after an ``apb_clk`` edge and checks that ``apb_pready`` is still low after the second edge that follows and high after the third.
+     - caught
    * - ``oei_acc_bank.sv:101``, tile 11: ``clear`` stuck at 0 in ``wipe``
      - Every job starts with its accumulators at zero without ``CLR``: a reset wipes them, every pass reads out (and so clears) each accumulator that it fills, and an abort comes only with a reset. The tile's ``part=main`` catches it.
      - unobservable, argued
    * - ``oei_seq.sv:861``: ``2 < readout_members`` stuck at 0 in the ``acc_wait[2]`` update, the first draw's survivor
-     - Reachable. In ``test=operators``, add ``ov_pp``: overlap, (p|p), one pair. The model issues the first ``ACC`` of pass 1 into accumulator 2 at cycle 95, exactly 2 cycles after the last read-out of accumulator 2, and with the keep-out removed it would issue it at cycle 86, inside the read-out of pass 0, so elements 2 and 6 differ from the model. No bench job meets that bound for accumulator 2.
-     - proposed
+     - The proposed ``ov_pp``, overlap (p|p) with one pair, does not catch it, and it was not added. The mutant moves the first ``ACC`` of pass 1 into accumulator 2 from cycle 95 to cycle 86, as proposed, but only tile 0 has its lane set, and tile 0's accumulator 2 was read out at cycle 80, before the keep-out of that ``ACC``. Tiles 5 to 13, whose read-outs fall within it, add nothing. More pairs do not help, because each pair adds four feed beats before the pass's element tasks, which moves the ``ACC`` about four cycles later and the read-out of the last busy tile only one. The hand-made copy passed ``test=operators`` with ``ov_pp``. The model, with this update removed from its issue rule and its keep-out checks turned off, gave the same elements and cycle counts as without the change for 408 jobs: every class of 7 or more elements of the three pair operators at eight pair counts from 1 to 29 (multipole with ten moments), and nuclear jobs of 1 to 3 pairs with 1 to 29 charges. This is a search, not a proof.
+     - unobservable, model search
    * - ``oei_cdc_core.sv:85``: ``job_done`` stuck at 1 as the condition of ``report_count``
      - ``job_done_count`` changes only at a job's last result write, which ``job_done`` follows in the next cycle, so ``report_count`` has the same value whenever ``raise`` takes it.
      - unobservable, argued
@@ -331,8 +398,8 @@ Top, seed 3
      - One spurious beat after a reset, before any job: every job starts with ``LANEOFF`` for both buffers and writes every register before it reads it. The tile's ``part=main`` catches it.
      - unobservable, argued
    * - ``oei_tile.sv:244``, tile 13: ``issue_max`` stuck at 1 in ``max_1``
-     - Reachable. The special unit then takes every ``SPLIT`` and ``RSQ`` as ``MAX`` for its direct value. In ``boys_tiles`` (above), charge 13 has T = 1/64, below the grid, whose ``SPLIT`` must return T; the mutant returns 31.875, so the elements differ.
-     - proposed
+     - The special unit then takes every ``SPLIT`` and ``RSQ`` as ``MAX`` for its direct value. In ``boys_tiles`` (above), charge 13 has T = 1/64, below the grid, whose ``SPLIT`` must return T, and the mutant returns 31.875.
+     - caught
    * - ``oei_load.sv:116``: reset value of ``address``
      - ``address`` is used only by stored beats, which need ``receiving``, which only a header sets, and a header also loads ``address``.
      - unreachable, argued

@@ -96,7 +96,11 @@ module oei_top_tb;
   localparam int J_OV_FLUSH = 33;
   localparam int J_NA_NAN = 34;
   localparam int J_OV_TIE = 35;
-  localparam int NUM_CASE_JOBS = 36;
+  localparam int J_MP_CANCEL = 36;
+  localparam int J_MP_DP_XX = 37;
+  localparam int J_BOYS_TILES = 38;
+  localparam int J_WRAP_C = 39;
+  localparam int NUM_CASE_JOBS = 40;
 
   // registers
   localparam logic [11:0] A_ID = 12'h000;
@@ -688,12 +692,15 @@ module oei_top_tb;
       if (job <= J_NA_DP || job >= J_KIN_DD) run_job(job);
     end
     run_job(J_OV_TIE);
+    run_job(J_MP_CANCEL);
+    run_job(J_MP_DP_XX);
   endtask
 
   task automatic run_boys();
     send_boys();
     enable_irq();
     run_job(J_BOYS_EDGES);
+    run_job(J_BOYS_TILES);
   endtask
 
   // every tile requests in the same cycle, and the server grants them three cycles apart in tile order
@@ -722,9 +729,10 @@ module oei_top_tb;
     foreach (jobs[i]) run_job(jobs[i]);
   endtask
 
-  // the last three give sums past the FP64 range and below it, and a charge at a NaN position
+  // wrap_c wraps up where wrap_a wraps down. The last three give sums past the FP64 range and below it, and a
+  // charge at a NaN position
   task automatic run_overflow();
-    int jobs [8] = '{J_WRAP_A, J_WRAP_B, J_OVF_OUT, J_OVF_OUT_B, J_ALT_SIGN, J_OV_INF, J_OV_FLUSH, J_NA_NAN};
+    int jobs [9] = '{J_WRAP_A, J_WRAP_B, J_WRAP_C, J_OVF_OUT, J_OVF_OUT_B, J_ALT_SIGN, J_OV_INF, J_OV_FLUSH, J_NA_NAN};
     send_boys();
     enable_irq();
     foreach (jobs[i]) run_job(jobs[i]);
@@ -734,18 +742,6 @@ module oei_top_tb;
     logic [31:0] status;
     send_boys();
     enable_irq();
-
-    // loads beside a running job
-    send_pairs(J_LONG_OV);
-    start_job(J_LONG_OV);
-    send_charges(J_SIDE_NA);
-    send_pairs(J_SIDE_NA);
-    read_status(status);
-    if (!status[0]) fail("the long job ended before loads into other buffers were taken");
-    send_pairs(J_NEXT_OV);
-    finish_job(J_LONG_OV, 400000);
-    run_job_loaded(J_NEXT_OV);
-    run_job_loaded(J_SIDE_NA);
 
     // started before its pair table is complete
     send_pairs_part(J_LATE_PAIR, 0, int'(field(J_LATE_PAIR, F_PAIR_WORDS)) / 2, 1'b1);
@@ -760,6 +756,25 @@ module oei_top_tb;
     expect_waiting(400);
     send_pairs(J_STALE);
     finish_job(J_STALE, 200000);
+    wait_results_drained(200000);
+
+    // loads beside a running job, which follows another job because the sequencer's flag that the job
+    // before has read its words is still set when this one starts
+    send_pairs(J_LONG_OV);
+    start_job(J_LONG_OV);
+    send_charges(J_SIDE_NA);
+    send_pairs(J_SIDE_NA);
+    read_status(status);
+    if (!status[0]) fail("the long job ended before loads into other buffers were taken");
+    send_pairs_part(J_NEXT_OV, 0, 0, 1'b1);
+    repeat (64) begin
+      @(negedge clk);
+      if (load_ready !== 1'b0) fail("load_ready high after a header into the pair table of the running job");
+    end
+    send_pairs_part(J_NEXT_OV, 0, int'(field(J_NEXT_OV, F_PAIR_WORDS)), 1'b0);
+    finish_job(J_LONG_OV, 400000);
+    run_job_loaded(J_NEXT_OV);
+    run_job_loaded(J_SIDE_NA);
     wait_results_drained(200000);
   endtask
 
@@ -1084,8 +1099,22 @@ module oei_top_tb;
     run_job_loaded(J_OV_PD);
     wait_results_drained(20000);
 
-    // reset while idle and an access in the first cycle after it
-    hold_reset(1'b0, 1'b1);
+    // reset while idle, released just after an apb_clk edge so that its end can be timed, and an
+    // access in the first cycle after it
+    apb_rst_n = 1'b0;
+    fork
+      repeat (64) @(posedge clk);
+      repeat (4) @(posedge apb_clk);
+    join
+    @(posedge apb_clk);
+    #0.05;
+    apb_rst_n = 1'b1;
+    repeat (2) @(posedge apb_clk);
+    #0.05;
+    if (apb_pready !== 1'b0) fail("apb_pready high two apb_clk edges after apb_rst_n rises");
+    @(posedge apb_clk);
+    #0.05;
+    if (apb_pready !== 1'b1) fail("apb_pready still low three apb_clk edges after apb_rst_n rises");
     irq_enabled = 1'b0;
     apb_access(1'b1, A_IRQ_ENABLE, 32'h1, data, error);
     if (error) fail("pslverr on a write in the first cycle after apb_rst_n");

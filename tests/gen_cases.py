@@ -105,11 +105,17 @@ class Job:
         return job, count, window_bits(self.window), tag, origin
 
 
-def boys_edge_charges():
+BOYS_EDGE_OFFSETS = [(0, 0, 0), (1, 0, 0), (2, 0, 0), (8, 8, 8), (12, 12, 8), (32, 0, 0), (45, 3, 2), (44, 10, 2),
+                     (45, 3, 3), (44, 10, 3), (32, 32, 0), (48, 16, 0), (80, 80, 0), (240, 80, 0), (6400, 0, 0),
+                     (80000, 0, 0)]
+
+# one charge a tile: T = 2045/64, just past the grid, in tile 3, and T = 1/64, below it, in tile 13
+BOYS_TILE_OFFSETS = [(0, 0, 0), (2, 0, 0), (8, 8, 8), (44, 10, 3), (12, 12, 8), (32, 0, 0), (45, 3, 2), (44, 10, 2),
+                     (45, 3, 3), (32, 32, 0), (48, 16, 0), (80, 80, 0), (240, 80, 0), (1, 0, 0)]
+
+
+def boys_edge_charges(offsets=BOYS_EDGE_OFFSETS):
     """Charges around P = (0.5, 0, -0.125) at offsets (a, b, c)/64, so that T = (a^2 + b^2 + c^2)/64 exactly."""
-    offsets = [(0, 0, 0), (1, 0, 0), (2, 0, 0), (8, 8, 8), (12, 12, 8), (32, 0, 0), (45, 3, 2), (44, 10, 2),
-               (45, 3, 3), (44, 10, 3), (32, 32, 0), (48, 16, 0), (80, 80, 0), (240, 80, 0), (6400, 0, 0),
-               (80000, 0, 0)]
     P = (0.5, 0.0, -0.125)
     charges = []
     for i, (a, b, c) in enumerate(offsets):
@@ -117,13 +123,18 @@ def boys_edge_charges():
     return charges
 
 
-def check_boys_edges(job):
+def boys_arguments(job):
     alpha, A, beta, B, _, _ = job.pairs[0]
     p = Fraction(alpha) + Fraction(beta)
     P = [(Fraction(alpha) * Fraction(A[d]) + Fraction(beta) * Fraction(B[d])) / p for d in range(3)]
     values = []
     for x, y, z, _ in job.charges:
         values.append(p * sum((Fraction(c) - P[d]) ** 2 for d, c in enumerate((x, y, z))))
+    return values
+
+
+def check_boys_edges(job):
+    values = boys_arguments(job)
     last = Fraction(255, 8)
     edge = Fraction(511, 16)
     assert Fraction(0) in values and last in values
@@ -201,7 +212,32 @@ def build_jobs(rng, boys):
     jobs.append(Job("na_nan", NUCLEAR, 0, 0, pairs(1), nan_charges, pair_buf=1, charge_buf=1,
                     pair_tag=0x52, charge_tag=0x6E, overflow=True))
     jobs.append(tie_job(rng))
+
+    # cancellation in the adders of chosen tiles, the (i, j, e) = (2, 1, 2) program along x, the grid's ends
+    # in chosen tiles, and wraps up where wrap_a wraps down
+    jobs.append(cancel_job())
+    jobs.append(Job("mp_dp_xx", MULTIPOLE, 2, 1, pairs(1), moment=(2, 0, 0), origin=(0.3, -0.4, 0.2),
+                    pair_buf=1, pair_tag=0x55))
+    tiles = Job("boys_tiles", NUCLEAR, 0, 0, [edge_pair], boys_edge_charges(BOYS_TILE_OFFSETS),
+                pair_tag=0x56, charge_tag=0x6F)
+    arguments = boys_arguments(tiles)
+    assert arguments[3] == Fraction(2045, 64) and arguments[13] == Fraction(1, 64)
+    jobs.append(tiles)
+    jobs.append(Job("wrap_c", NUCLEAR, 0, 0, wrap_a.pairs, [(x, y, z, -q) for x, y, z, q in wrap_a.charges],
+                    window=wrap_a.window, charge_buf=1, pair_tag=0x57, charge_tag=0x70))
     return jobs
+
+
+def cancel_job():
+    """Multipole (s|s) along x with origin 1 and Px = 1 + 2^-d, so that Px - Ox cancels to depth d in tile p of pair p."""
+    depths = [1, 4, 7, 10, 13, 20, 23, 26, 29, 32, 44, 17, 52, 37]
+    pairs = []
+    for p, depth in enumerate(depths):
+        values = host_values((0.0, 0.0, 0.0), 2.0 ** depth * (1 + p / 16))
+        values[0] = 1.0 + 2.0 ** -depth
+        pairs.append(values)
+    return Job("mp_cancel", MULTIPOLE, 0, 0, pairs, moment=(1, 0, 0), origin=(1.0, 0.0, 0.0), window=-60,
+               pair_tag=0x54)
 
 
 def host_values(pb, prefactor):
@@ -331,6 +367,8 @@ def write_top(rng, verbose):
     for first, second in (("wrap_a", "wrap_b"), ("ovf_out", "ovf_out_b")):
         if outcomes[first] != outcomes[second]:
             raise SystemExit(f"{first} and {second} hold the same charges in another order but differ")
+    if outcomes["wrap_c"][0] != [r ^ fp64.SIGN for r in outcomes["wrap_a"][0]]:
+        raise SystemExit("wrap_c holds the charges of wrap_a negated but is not its negative")
     edges = {"ov_inf": [fp64.PINF, 0], "ov_flush": [fp64.SIGN]}
     for name, expected in edges.items():
         if outcomes[name][0][:len(expected)] != expected:
