@@ -122,3 +122,9 @@ xprop-check:
 
 # sim_bench FILES TOP PLUSARGS LOG: one run of a bench on one thread, whose outcome the caller judges
 sim_bench = $(SIM) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps --threads 1 --build-threads 1 $(3) > $(4) 2>&1
+
+# sim_bench_dump FILES TOP PLUSARGS DUMP LOG: the same run, with every signal dumped to DUMP
+sim_bench_dump = $(call sim_bench,$(1),$(2),-vcd $(4) $(3),$(5))
+
+# the router's own step that plays a test's port dump through the loaded gates, for power
+POWER_ACTIVITY := tools/hooks/power_activity.tcl
