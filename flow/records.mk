@@ -20,7 +20,17 @@ RECORDS_SCAN = python3 scripts/records_scan.py $(RECORDS_LEFS) --top-netlist $(R
 RECORDS_GATING = python3 scripts/records_clock_gating.py $(RECORDS_LEFS) --top-netlist $(RECORDS_TOP)/final.v
 RECORDS_VT = python3 scripts/records_vt.py $(RECORDS_LEFS) --max $(RECORDS_SLVT_MAX) --top-def $(RECORDS_TOP)/final.def
 
-.PHONY: records records-test
+# both levels read flat by the router, one corner a session
+RECORDS_FLAT = RECORD_TOP_NETLIST=$(RECORDS_TOP)/final.v RECORD_TOP_SPEF=$(RECORDS_TOP)/final.spef \
+	RECORD_TILE_NETLIST=$(RECORDS_TILE)/views/oei_tile.v RECORD_SDC=constraints/oei_top_func.sdc
+RECORDS_PATHS = python3 scripts/records_paths.py --layout $(RECORDS_TOP) --fast $(RECORDS_DIR)/paths_fast.rpt
+
+# the workload that sign-off's power check runs, at the signed-off period
+RECORDS_WORKLOAD := +test=workload +period_ns=1.111
+RECORDS_POWER = python3 scripts/records_power.py --layout $(RECORDS_TOP) --workload "oei_top_tb $(RECORDS_WORKLOAD)" \
+	--limits signoff/oei_top.limits.toml --signoff runs/signoff.csv --instances $(RECORDS_DIR)/power_cells.tsv
+
+.PHONY: records records-test records-paths records-power
 
 # the layouts are read where they stand and never rebuilt from here, so these targets name no
 # layout file as a prerequisite; each script fails on a missing or unreadable input
@@ -33,7 +43,35 @@ records:
 	$(RECORDS_VT) --tile-def $(RECORDS_TILE)/final.def --out $(RECORDS_DIR)/vt.txt > $(RECORDS_DIR)/vt.log
 	@echo "records written to $(RECORDS_DIR)"
 
-# each script must fail on a tile level with one known fault
+records-paths:
+	@mkdir -p $(RECORDS_DIR)
+	$(RECORDS_FLAT) RECORD_CORNER=slow RECORD_TILE_SPEF=$(RECORDS_TILE)/views/oei_tile_slow.spef \
+	  RECORD_REPORT=$(RECORDS_DIR)/paths_slow.rpt $(call run_pnr,scripts/records_paths.tcl,$(RECORDS_DIR)/paths_slow.log)
+	$(RECORDS_FLAT) RECORD_CORNER=fast RECORD_TILE_SPEF=$(RECORDS_TILE)/views/oei_tile_fast.spef \
+	  RECORD_REPORT=$(RECORDS_DIR)/paths_fast.rpt $(call run_pnr,scripts/records_paths.tcl,$(RECORDS_DIR)/paths_fast.log)
+	$(RECORDS_PATHS) --slow $(RECORDS_DIR)/paths_slow.rpt --out $(RECORDS_DIR)/paths.txt > $(RECORDS_DIR)/paths.log
+	@echo "paths written to $(RECORDS_DIR)/paths.txt"
+
+# the whole design's dump is large, so only the top's ports are kept, and the router plays them
+# through the flat netlist
+records-power:
+	@mkdir -p $(RECORDS_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tb/models/kit_cells.sv"] + d["bench"]["files"]))' \
+	  > $(RECORDS_DIR)/workload.f
+	$(call sim_bench_dump,$(RECORDS_DIR)/workload.f,oei_top_tb,$(RECORDS_WORKLOAD),$(RECORDS_DIR)/workload.vcd,$(RECORDS_DIR)/workload.log) \
+	  || { tail -5 $(RECORDS_DIR)/workload.log; exit 1; }
+	@tail -1 $(RECORDS_DIR)/workload.log | grep -qx "BENCH PASS" || { tail -5 $(RECORDS_DIR)/workload.log; exit 1; }
+	python3 scripts/records_ports.py --vcd $(RECORDS_DIR)/workload.vcd --netlist $(RECORDS_TOP)/final.v \
+	  --out $(RECORDS_DIR)/workload_ports.vcd > $(RECORDS_DIR)/ports.log || { rm -f $(RECORDS_DIR)/workload.vcd; exit 1; }
+	rm -f $(RECORDS_DIR)/workload.vcd
+	$(RECORDS_FLAT) RECORD_TILE_SPEF=$(RECORDS_TILE)/views/oei_tile_typical.spef \
+	  RECORD_ACTIVITY=$(POWER_ACTIVITY) RECORD_VCD=$(RECORDS_DIR)/workload_ports.vcd RECORD_SCOPE=oei_top_tb/dut RECORD_REPORT=$(RECORDS_DIR)/power.rpt \
+	  RECORD_INSTANCES=$(RECORDS_DIR)/power_cells.tsv $(call run_pnr,scripts/records_power.tcl,$(RECORDS_DIR)/power.log)
+	$(RECORDS_POWER) --summary $(RECORDS_DIR)/power.rpt --out $(RECORDS_DIR)/power.txt > $(RECORDS_DIR)/power_record.log
+	@echo "power written to $(RECORDS_DIR)/power.txt"
+
+# each script must fail on a tile level with one known fault. The reports that the power and path
+# scripts are given broken come from records-power and records-paths, which must have run first
 records-test:
 	@mkdir -p $(RECORDS_TEST)
 	python3 scripts/records_break.py def-line $(RECORDS_TILE)/final.def $(RECORDS_TEST)/cut_line.def
@@ -54,4 +92,25 @@ records-test:
 	if $(RECORDS_VT) --tile-def $(RECORDS_TEST)/no_flavour.def --out $(RECORDS_TEST)/vt.txt \
 	  > $(RECORDS_TEST)/vt.log 2>&1; then echo "records_vt passed an unknown flavour"; exit 1; fi
 	grep "FAIL .*no threshold flavour" $(RECORDS_TEST)/vt.log
+	if $(RECORDS_FLAT) RECORD_CORNER=slow RECORD_TILE_SPEF=$(RECORDS_TEST)/missing.spef RECORD_REPORT=$(RECORDS_TEST)/paths_slow.rpt \
+	  THREADS=$(THREADS) $(PNR) scripts/records_paths.tcl > $(RECORDS_TEST)/paths_session.log 2>&1; then \
+	  echo "records_paths.tcl passed a missing SPEF"; exit 1; fi
+	grep "RECORD_TILE_SPEF .* cannot be read" $(RECORDS_TEST)/paths_session.log
+	python3 scripts/records_break.py drop-line --match accumulator $(RECORDS_DIR)/paths_slow.rpt $(RECORDS_TEST)/no_loop.rpt
+	if $(RECORDS_PATHS) --slow $(RECORDS_TEST)/no_loop.rpt --out $(RECORDS_TEST)/paths.txt > $(RECORDS_TEST)/paths.log 2>&1; then \
+	  echo "records_paths passed a report without the accumulator loop"; exit 1; fi
+	grep "FAIL .*no setup path of the class accumulator" $(RECORDS_TEST)/paths.log
+	python3 scripts/records_break.py drop-line --match " load_valid " $(RECORDS_DIR)/workload_ports.vcd $(RECORDS_TEST)/no_load_valid.vcd
+	if python3 scripts/records_ports.py --vcd $(RECORDS_TEST)/no_load_valid.vcd --netlist $(RECORDS_TOP)/final.v \
+	  --out $(RECORDS_TEST)/ports.vcd > $(RECORDS_TEST)/ports.log 2>&1; then echo "records_ports passed a dump without load_valid"; exit 1; fi
+	grep "FAIL .*no signal for the ports load_valid" $(RECORDS_TEST)/ports.log
+	if $(RECORDS_FLAT) RECORD_TILE_SPEF=$(RECORDS_TILE)/views/oei_tile_typical.spef RECORD_ACTIVITY=$(POWER_ACTIVITY) RECORD_VCD=$(RECORDS_TEST)/missing.vcd \
+	  RECORD_SCOPE=oei_top_tb/dut RECORD_REPORT=$(RECORDS_TEST)/power.rpt RECORD_INSTANCES=$(RECORDS_TEST)/power_cells.tsv \
+	  THREADS=$(THREADS) $(PNR) scripts/records_power.tcl > $(RECORDS_TEST)/power_session.log 2>&1; then \
+	  echo "records_power.tcl passed a missing workload"; exit 1; fi
+	grep "RECORD_VCD .* cannot be read" $(RECORDS_TEST)/power_session.log
+	python3 scripts/records_break.py drop-line --match "group clock" $(RECORDS_DIR)/power.rpt $(RECORDS_TEST)/no_clock.rpt
+	if $(RECORDS_POWER) --summary $(RECORDS_TEST)/no_clock.rpt --out $(RECORDS_TEST)/power.txt > $(RECORDS_TEST)/power.log 2>&1; then \
+	  echo "records_power passed a summary without the clock group"; exit 1; fi
+	grep "FAIL .*group 'clock' is missing" $(RECORDS_TEST)/power.log
 	@echo "every records script failed on its broken input"

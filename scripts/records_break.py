@@ -17,12 +17,13 @@ def first_component(lines, wanted):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="copies of a layout's DEF or netlist with one known fault")
-    parser.add_argument("fault", choices=["def-line", "flavour", "disconnect"])
+    parser = argparse.ArgumentParser(description="copies of a layout's DEF, netlist or report with one known fault")
+    parser.add_argument("fault", choices=["def-line", "flavour", "disconnect", "drop-line"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--master", default="SDFH", help="the first instance of this master loses its pin")
     parser.add_argument("--pin", default="SI")
+    parser.add_argument("--match", help="the first line that holds this text is dropped")
     args = parser.parse_args()
     text = open(args.source).read()
 
@@ -39,6 +40,14 @@ def main():
         index = first_component(lines, lambda line: "_ASAP7_75t_R " in line and not re.search(r"FILLER|TAPCELL", line))
         lines[index] = lines[index].replace("_ASAP7_75t_R ", "_ASAP7_75t_X ", 1)
         print(f"component {lines[index].split()[1]} given the flavour X")
+        text = "".join(lines)
+    elif args.fault == "drop-line":
+        lines = text.splitlines(keepends=True)
+        index = next((index for index, line in enumerate(lines) if args.match and args.match in line), None)
+        if index is None:
+            sys.exit(f"records_break: no line holds {args.match}")
+        print(f"line {index + 1} dropped: {lines[index].strip()[:100]}")
+        del lines[index]
         text = "".join(lines)
     else:
         match = re.search(r"^\s*%s\w*\s+(\\\S+|\S+)\s*\((.*?)\);" % re.escape(args.master), text, flags=re.M | re.S)
