@@ -5,6 +5,11 @@ set_thread_count $::env(THREADS)
 source $flow_dir/libraries.tcl
 load_stage $::env(IR_STAGE)
 
+# a lower limit may be given, so that the check can be seen to fail
+if {[info exists ::env(IR_LIMIT_PCT)]} {
+  set ir_limit_pct $::env(IR_LIMIT_PCT)
+}
+
 # the platform leaves m8 and m9 without resistance
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
@@ -74,6 +79,6 @@ foreach net {VDD VSS} {
 if {$failed} {
   error "static drop over the top's share"
 }
-set file [open $build_dir/reports/ir.rpt w]
+set file [open $build_dir/reports/ir_$::env(IR_STAGE).rpt w]
 puts $file [join $report \n]
 close $file
