@@ -156,7 +156,7 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-6
      - The mutant checks sat exactly at their bars at the top (26 of 30, 14 of 20). Two more draws caught 22 and 25 of 30 at the tile and 21 and 23 of 30 at the top.
      - medium
-     - The tile's bench gained the runs ``sources``, ``arith`` and ``modes``, which catch 29 and 30 of 30 on those draws. The top's survivors that an input can reach each have a stimulus written down in the mutant record. None has been added to the top's bench yet, so the top stays below the bar on both new draws. Sign-off's own draw catches 26 of 30 and 14 of 20 (``oei_top_signoff_4``).
+     - The tile's bench gained the runs ``sources``, ``arith`` and ``modes``, which catch 29 and 30 of 30 on those draws. The top's bench gained ``mp_cancel`` and ``mp_dp_xx`` (``test=operators``), ``boys_tiles`` (``test=boys``), ``wrap_c`` (``test=overflow``), a table-in-use check in ``test=flow`` and the APB reset's release timing in ``test=apb_reset``, one for each survivor that an input was found to reach. The top then catches 28 of 30 and 15 of 20 on the third draw and 27 of 30 and 14 of 20 on sign-off's own. The second draw stays at 21 of 30, below the bar of 26: its nine survivors were each argued unreachable, unobservable or equivalent, and no test catches them. The proposed ``ov_pp`` test did not reach the ``acc_wait[2]`` mutant, and a search of 408 jobs in the model found none that does; that is a search, not a proof.
      - sign-off's mutant check with ``--seed 2`` and ``--seed 3`` at both levels (mutant record)
    * - R3-7
      - Sign-off's drc had seen only its first draw of windows (584 of the top's 2,916).
