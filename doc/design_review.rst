@@ -161,7 +161,7 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-7
      - Sign-off's drc had seen only its first draw of windows (584 of the top's 2,916).
      - medium
-     - Two more draws at the tile (``--seed 2`` and ``--seed 3``, 36 of 132 windows each) and one more at the top (``--seed 2``, 584 of 2,916 windows, on the layout of ``oei_top_final_7``) pass, with no marker outside the rules that stock blocks break too. The top's third draw (``--seed 3``) was not run: a draw takes over two hours beside the whole sign-off runs.
+     - Two more draws at the tile (``--seed 2`` and ``--seed 3``, 36 of 132 windows each) and one more at the top (``--seed 2``, 584 of 2,916 windows, on the layout of ``oei_top_final_7``) pass, with no marker outside the rules that stock blocks break too. The top's third draw (``--seed 3``, 584 windows) passes on the layout of ``oei_top_final_8``, the layout of the release, whose own draw the whole run ``oei_top_signoff_5`` checks as well.
      - ``signoff run ... --only drc --seed N``
    * - R3-8
      - The top bench took 45 to 56 s against sign-off's 40 s guidance.

@@ -121,13 +121,9 @@ SLVT cells are 4.0% of the cells of this layout and leak 83.6% of the cells' lea
 Against sign-off
 ----------------
 
-Sign-off's power check gave 63.3 mW for the top (``runs/signoff.csv``, from run ``oei_top_signoff_4`` on the layout of run ``oei_top_final_7``). Its session reads the top alone, with each tile a macro whose Liberty states no power. The tiles' own run of 5.11 mW each would alone come to 71.6 mW, so that run did not add them, and its 63.3 mW holds the top's cells, the SRAM macros' Liberty power and their budgets. The same parts here come to 64.4 mW (10.6 mW of top cells, 23.4 mW of SRAM macros and 30.4 mW of budgets), 1.1 mW (1.7%) above sign-off. The gap was not split into its causes, which are these:
+Sign-off's power check of the release run ``oei_top_signoff_5`` gives 135.1 mW for the top on the same workload at TT, of which 125.0 mW is in macros. That matches, within 0.4 mW, the SRAMs' Liberty power and budgets (53.8 mW in this record) and the fourteen tiles at the 5.11 mW that the tile's own whole run measured on the tile's bench (71.6 mW). The top's own cells come to 10.1 mW there, against 10.6 mW here. The earlier run ``oei_top_signoff_4`` gave 63.3 mW, which holds no tile power; that run started while the tile's whole run was still in progress.
 
-* The layouts differ. This one has the new clock tree (a trunk to a root midway along the spine), and sign-off's figure is from the layout before it.
-* The activity comes from different simulations. Sign-off simulates the top's netlist with the tiles as blocks, and the router simulates the flat gates with random SRAM read data.
-* A top net that runs into a tile carries the tile's own wires and pins in the flat read, where sign-off sees only the capacitance of the tile's pin in its Liberty view.
-
-With the 129.1 mW of the tiles, the whole design draws 193.6 mW when the budgets are added as sign-off adds them, 3.1 times sign-off's figure, and 163.2 mW (2.6 times) without them. Sign-off's figure is therefore not the block's power.
+The tiles differ most: 9.2 mW each here against the tile run's 5.11 mW. The tile's own bench is not the top's workload, and here each tile is simulated in place with the workload's activity through its own gates. On this record the design draws 163.2 mW without the SRAM budgets and 193.6 mW with them, 1.43 times sign-off's figure. The causes of the gap at the top's own cells (0.5 mW) were not split: the two simulations differ (sign-off simulates the top's netlist with the tiles as blocks, the router the flat gates with random SRAM read data), and a top net that runs into a tile carries the tile's own wires and pins in the flat read.
 
 What was not checked
 --------------------

@@ -33,3 +33,6 @@ oei_top_final_7,top,final,13.76,0,25.59,0,0,7390,55991,84493f5 (flow of 4f7fab9)
 oei_tile_signoff_2,tile,signoff,40.3,,6.9,,0,6592,37213,a280d2e (layout of oei_tile_final_8),"signoff run signoff/oei_tile.toml -j 7 --record in a clean clone: SIGNOFF PASS, 27 checks passed; latency 164.6 ps, skew 29.2 ps, IR 0.27%, mutants 29/30 and 20/20, die 12,236 um2 within its goal"
 oei_top_signoff_4,top,signoff,16.9,,24.3,,0,7390,55991,2074f2f (layout of oei_top_final_7),"signoff run signoff/oei_top.toml -j 8 --record in a clean clone, 113 min: SIGNOFF FAIL on levels alone (the tile's whole run was still in progress when this run read it; --only levels afterwards passes), lvs wells open as the tool row, 27 checks pass incl. drc on 584 windows; latency 503.0 ps, skew 71.0 ps, IR 1.29%, mutants 26/30 and 14/20, coverage 99.85%/99.86%, die 286,953 um2 within its goal"
 oei_top_final_8,top,final,13.81,0,18.20,0,0,7427,56778,e2f54d6,"trunk fed to a root midway along the spine with a branch each way, fine pads, tiles counted 12 ps later; flat timing: setup +28.0 ps, hold +33.6/+9.4 ps (SS/FF); clk 528.4 to 586.8 ps at SS (skew 58.4 ps), 374.0 to 452.1 ps at FF (skew 78.1 ps); sign-off timing group passes (setup +17.1 ps, hold +17.8 ps); SLVT 13.6%; area is the placed cells without taps (make records)"
+oei_tile_signoff_3,tile,signoff,40.3,,6.9,,0,6592,37213,780a001 (layout of oei_tile_final_8),"make signoff SIGNOFF_FLAGS='--record -j 10' in a clean clone with an empty HOME, both levels built from the RTL: SIGNOFF PASS, 27 checks passed in 634 s; latency 164.6 ps, skew 29.2 ps, IR 0.27%, mutants 29/30 and 20/20, coverage 100%/100%"
+oei_top_signoff_5,top,signoff,17.1,,17.8,,0,7427,56778,780a001 (layout of oei_top_final_8),"the same make signoff, after the tile's run: SIGNOFF OPEN, 29 checks passed, lvs open on the n-well tool row alone; drc 584 windows clean; rebuilt 8 of 8; latency 522.5 ps, skew 54.6 ps, port skew 27.0 ps; IR 1.29%; power 135.1 mW (the tiles at their own run's 5.11 mW); mutants 27/30 and 14/20; coverage 99.85%/99.86%; die 286,953 um2"
+oei_top_drc_s3,top,signoff,,,,,0,,,c5c425a (layout of oei_top_final_8),"signoff run --only drc --seed 3 -j 4: 584 further windows pass"

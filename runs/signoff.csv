@@ -12,20 +12,22 @@ oei_tile,synth_cells,31422
 oei_tile,timed_endpoints,44591
 oei_tile,wire_length_um,331188
 oei_top,bench_boys_latency_max,8
+oei_top,bench_boys_latency_model,8
 oei_top,bench_cycles,53626
 oei_top,bench_tiles,14
+oei_top,bench_uops_model,709758
 oei_top,bench_uops_per_cycle,13.235
-oei_top,cell_area_um2,7389.95
+oei_top,cell_area_um2,7426.95
 oei_top,core_area_um2,281186
 oei_top,die_area_um2,286953
 oei_top,excepted_endpoints,18401
 oei_top,exceptions,22
-oei_top,hold_slack_ns,0.02435
-oei_top,max_delays_ns,22.8178
+oei_top,hold_slack_ns,0.01781
+oei_top,max_delays_ns,22.8466
 oei_top,period_ns,1.111
-oei_top,power_mw,63.3275
-oei_top,setup_slack_ns,0.016869
+oei_top,power_mw,135.097
+oei_top,setup_slack_ns,0.017085
 oei_top,synth_cells,26438
 oei_top,timed_endpoints,42465
 oei_top,uops_per_cycle_at_16_tiles,15.1257
-oei_top,wire_length_um,1.73021e+06
+oei_top,wire_length_um,1.7321e+06
