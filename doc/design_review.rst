@@ -166,5 +166,5 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-8
      - The top bench took 45 to 56 s against sign-off's 40 s guidance.
      - low
-     - Partly met. The bench does 13.5% less work, counted in instructions, without dropping a case or a check: ``res_ready`` is driven only when it changes, and back-to-back APB accesses take two ``apb_clk`` cycles. Sign-off's bench check then reported 41 and 42 s under load, and the best CPU times add up to 33.5 s, so 40 s is met only on a quiet machine. The rest is the design's own evaluation.
+     - The bench does 13.5% less work, counted in instructions, without dropping a case or a check: ``res_ready`` is driven only when it changes, and back-to-back APB accesses take two ``apb_clk`` cycles. The directed tests of R3-6 then added 1.6%. Sign-off's RTL simulation figure for the eleven runs was 27.6 s in the whole run ``oei_top_signoff_5`` and 27.4 s in ``make ci``, under the 40 s guidance. Earlier sign-off runs had reported 41 to 56 s for the runs under load in a note of the bench check, which these runs did not print; whether the two are the same measure was not checked.
      - sign-off's bench check times each run; callgrind counts in the record "Top bench, measured Boys latency and throughput"

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side. It balances the block's clock against the neighbouring engines, times the block from its Liberty models and connects its supplies on M8 and M9. The layout figures on this page are from run ``oei_top_final_8``. Sign-off's figures are from its whole run ``oei_top_signoff_4``, which judged the layout of run ``oei_top_final_7``, from before the clock tree was changed (Clocks).
+Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side. It balances the block's clock against the neighbouring engines, times the block from its Liberty models and connects its supplies on M8 and M9. The layout figures on this page are from run ``oei_top_final_8``. Sign-off's figures are from its whole run ``oei_top_signoff_5`` on that layout, made for release 1.0 (record "Release 1.0").
 
 Placement
 ---------
@@ -226,15 +226,21 @@ The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh above. The sp
    * - Figure
      - Value
      - Run
-   * - static drop, worst rail
-     - 1.29%, against 2%
-     - ``oei_top_signoff_4``
+   * - static drop, worst rail, sign-off
+     - 1.29% (VSS), against 2%
+     - ``oei_top_signoff_5``
+   * - static drop with every tile at its 25 mW budget, the project's check
+     - 1.93% (VDD), 1.88% (VSS)
+     - ``make top-ir-final`` on ``oei_top_final_8``
    * - static drop inside the tile
      - 0.27%, against 1%
-     - ``oei_tile_signoff_2``
-   * - power
-     - 63.3 mW
-     - ``oei_top_signoff_4``
+     - ``oei_tile_signoff_3``
+   * - power, sign-off, the tiles at their own run's 5.11 mW
+     - 135.1 mW
+     - ``oei_top_signoff_5``
+   * - power, the design on the workload at TT (tiles 129.1 mW, top 10.6 mW, SRAMs 23.4 mW)
+     - 163.2 mW, 193.6 mW with the SRAM budgets
+     - record "Power at TT on the workload"
    * - SLVT share of cells, top
      - 13.6% (7,741 of 56,778)
      - ``oei_top_final_8``, ``scripts/vt_share.py``
@@ -242,9 +248,9 @@ The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh above. The sp
      - 3.0% (1,108 of 37,213)
      - ``oei_tile_final_8``, record "Threshold flavours of the placed cells"
 
-Sign-off's power check simulated the bench's workload run (``test=workload``, (d|d) nuclear attraction over 256 charges) on the final netlist in func mode, with ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, and took the power at the typical corner (TT, 0.7 V) with extracted parasitics. Glitches are not counted. Each SRAM macro is counted at the specification's budget, 4.0 mW for a 256x256 macro and 1.2 mW for a 256x64 macro. The drop analysis draws that power through the bump points above, so a chip workload that draws more, or other bump positions, needs the drop analysed again.
+Sign-off's power check simulated the bench's workload run (``test=workload``, (d|d) nuclear attraction over 256 charges) on the final netlist in func mode, with ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, and took the power at the typical corner (TT, 0.7 V) with extracted parasitics. Glitches are not counted. Each SRAM macro is counted at its Liberty power and the specification's budget, 4.0 mW for a 256x256 macro and 1.2 mW for a 256x64 macro, and each tile at the power of the tile's own whole run. Sign-off's drop figure did not change when its power came to include the tiles (1.29% with 63.3 mW in ``oei_top_signoff_4``), so the project's own analysis, which draws 25 mW through each tile's supply pins, stands beside it. Both draw their power through the bump points above, so a chip workload that draws more, or other bump positions, needs the drop analysed again.
 
-Cell counts for the Vt mix leave out taps, fill and decaps. The top's share fell from 20.5% in run ``oei_top_final_7`` to 13.6%, and both levels are well inside the 28% limit. Leakage itself was not computed.
+Cell counts for the Vt mix leave out taps, fill and decaps. The top's share fell from 20.5% in run ``oei_top_final_7`` to 13.6%, and both levels are well inside the 28% limit. Leakage by flavour is in the power record: SLVT, 4.0% of the cells, gives 84% of the cells' leakage at TT.
 
 Open items
 ----------
@@ -257,28 +263,24 @@ These are the known weaknesses of the block as delivered, with the run or record
 
    * - Item
      - Shown by
-   * - The top is not signed off. Its last whole run ended at SIGNOFF FAIL on the levels check alone, because the tile's whole run was still in progress when it read it, and the levels check alone passed afterwards. No whole run has judged the layout of ``oei_top_final_8`` yet, so the drop, power, DRC and sign-off timing figures on this page are from the layout before the new clock tree.
-     - ``oei_top_signoff_4``
+   * - The top is at SIGNOFF OPEN, not signed off: every check passes but the n-well item of lvs, a tool row.
+     - ``oei_top_signoff_5``
    * - Sign-off's n-well item at the top counts the tiles' n-wells without their taps (2,562, every row pair of the fourteen tiles) and stays a tool row in ``signoff/pending``. It was tried again with sign-off 1.6d on 2026-12-23 and still counts 2,562. The project's n-well check (``scripts/well_taps.py``, ``make top-well-taps``) stands in. It finds that every n-well of the tile (183) and of the top's own rows (962) holds a tap's well tie, and it fails with the tile's taps deleted or their n-select cleared.
-     - ``oei_top_signoff_4``, sign-off's lvs check alone; Design review, R3-3
+     - ``oei_top_signoff_5``; Design review, R3-3
    * - The top's mutant checks are thin. Sign-off's own draw catches 27 of 30 and 14 of 20, exactly at the control bar. The draw of ``--seed 2`` catches 21 of 30, below the bar of 26, and its nine survivors are argued unreachable, unobservable or equivalent, with no test proposed. The draw of ``--seed 3`` catches 28 of 30 and 15 of 20.
      - the mutant record, on the bench with its directed jobs
-   * - Sign-off's DRC has seen two draws of 584 of the die's 2,916 windows, both clean (its own and ``--seed 2``, on the layout of ``oei_top_final_7``). A third draw was not run.
-     - ``oei_top_signoff_4``; Design review, R3-7
-   * - Setup is thin. Flat timing reads +28.0 ps at SS, at the load port's inputs (``u_load.tag_valid[1]``), and sign-off read +16.9 ps on ``res_ready`` into ``u_result``. Hold at FF is +9.4 ps on ``u_result.res_data``. Both streams' budgets must be held by the chip as given.
-     - ``oei_top_final_8``; ``oei_top_signoff_4``
+   * - Setup is thin. Flat timing reads +28.0 ps at SS, at the load port's inputs (``u_load.tag_valid[1]``), and sign-off +17.1 ps. Hold at FF is +9.4 ps on ``u_result.res_data``. Both streams' budgets must be held by the chip as given.
+     - ``oei_top_final_8``; ``oei_top_signoff_5``
    * - The SRAM macros have only typical views. Their paths at SS and FF are timed on those views with twice the cell derate, so figures that rest on them are estimates.
      - the constraints of both modes
    * - Sign-off's Boys latency goal is judged on the model's figure (8 cycles), which the bench prints. Monitors in every tile measure 9 cycles for the uncontended lookups, against the limit of 10, but sign-off refuses a bench that binds into the design, so they run only in the project's own runs.
      - record "Top bench, measured Boys latency and throughput"; Design review, R3-1
-   * - The top bench took 41 and 42 s in sign-off's bench check under load, against the 40 s guidance.
-     - the same record; Design review, R3-8
    * - The pair tables and charge buffers pass a 2:1 buffer select and the sequencer's feed select before the feed register, against the plan's rule that every macro output is registered before logic. The path meets the clock in the routed top.
      - flat timing of ``oei_top_final_8``
    * - The tile's feed clock gate takes its enable from the ``feed_valid`` input pin, not from an input register, so one enable path starts at the tile's boundary. It has 140.5 ps of slack in the tile alone. The top's flat timing covers it, but its slack there was not read out.
      - record "Clock gating in the routed netlists"
-   * - The hand-off views have been checked in full once, by ``make handoff-check`` and ``make handoff-test`` on the layout of ``oei_top_final_7``. On the package of ``oei_top_final_8``, built by ``make handoff``, the model check passes for the func models at SS and FF, and the other checks and the tests have not been run to the end. The views are not committed to ``views/oei_top/``, and the release is not done.
-     - Hand-off views, Checks
+   * - The insertion delay at SS is within 8.2 ps of its 595 ps limit, on the flops of tiles 4 and 11.
+     - flat timing of ``oei_top_final_8``
 
 Building the views
 ------------------

@@ -128,4 +128,4 @@ The tiles differ most: 9.2 mW each here against the tile run's 5.11 mW. The tile
 What was not checked
 --------------------
 
-Only the typical corner was run, since the SRAM macros have no other views. The 279 drivers without parasitics that the flat timing also reports were not looked into. The SRAM power relies on the fakeram views, which are placeholders whose energy is nearly all on the clock pin, whether the macro reads, writes or idles. The figures above are from a router session started by hand with the target's settings, on the port dump of the bench at commit e2f54d6. The whole target was then run on the bench of commit 780a001, which adds directed tests outside the workload, into a separate folder (``RECORDS_DIR=build/records/make_check``). Its port dump had the same 125,873 changes over 53,626 bench cycles, and its ``power.txt`` is identical to that of the first session. The simulation step was last changed to the bench rule of the tools' make include, and gave the same port dump again.
+Only the typical corner was run, since the SRAM macros have no other views. The 279 drivers without parasitics that the flat timing also reports were not looked into. The SRAM power relies on the fakeram views, which are placeholders whose energy is nearly all on the clock pin, whether the macro reads, writes or idles. The figures above are from a router session started by hand with the target's settings, on the port dump of the bench at commit e2f54d6. The whole target was then run on the bench of commit 780a001, which adds directed tests outside the workload, into a separate folder (``RECORDS_DIR=build/records/make_check``). Its port dump had the same 125,873 changes over 53,626 bench cycles, and its ``power.txt`` is identical to that of the first session. The simulation step was last changed to the bench rule of the tools' make include, and gave the same port dump again. The simulation and the activity step then moved into the tools' make include and a hook of the router's (``tools/hooks/power_activity.tcl``), and the whole target was run once more at commit 2699b50 with ``THREADS=3`` into ``build/records_check``: its ``power.txt`` is the same but for sign-off's figure, which it reads from ``runs/signoff.csv`` and which is now 135.1 mW.
