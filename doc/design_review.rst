@@ -151,8 +151,8 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-5
      - The Sizing section still gave the top's estimate of 18,000 cells.
      - low
-     - Sizing now gives the measured cells by kind at both levels and the design's total of 606,237 placed cells with taps (576,973 without), 21.7% and 15.9% above the specification's 498,000. ``NUM_TILES`` stays 14.
-     - ``make records`` (records of placed cells by kind, on ``oei_tile_final_8`` and ``oei_top_final_7``)
+     - Sizing now gives the measured cells by kind at both levels and the design's total of 607,024 placed cells with taps (577,760 without) on the release layouts, 21.9% and 16.0% above the specification's 498,000. ``NUM_TILES`` stays 14.
+     - ``make records`` (records of placed cells by kind, on ``oei_tile_final_8`` and ``oei_top_final_8``)
    * - R3-6
      - The mutant checks sat exactly at their bars at the top (26 of 30, 14 of 20). Two more draws caught 22 and 25 of 30 at the tile and 21 and 23 of 30 at the top.
      - medium
