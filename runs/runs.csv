@@ -36,3 +36,5 @@ oei_top_final_8,top,final,13.81,0,18.20,0,0,7427,56778,e2f54d6,"trunk fed to a r
 oei_tile_signoff_3,tile,signoff,40.3,,6.9,,0,6592,37213,780a001 (layout of oei_tile_final_8),"make signoff SIGNOFF_FLAGS='--record -j 10' in a clean clone with an empty HOME, both levels built from the RTL: SIGNOFF PASS, 27 checks passed in 634 s; latency 164.6 ps, skew 29.2 ps, IR 0.27%, mutants 29/30 and 20/20, coverage 100%/100%"
 oei_top_signoff_5,top,signoff,17.1,,17.8,,0,7427,56778,780a001 (layout of oei_top_final_8),"the same make signoff, after the tile's run: SIGNOFF OPEN, 29 checks passed, lvs open on the n-well tool row alone; drc 584 windows clean; rebuilt 8 of 8; latency 522.5 ps, skew 54.6 ps, port skew 27.0 ps; IR 1.29%; power 135.1 mW (the tiles at their own run's 5.11 mW); mutants 27/30 and 14/20; coverage 99.85%/99.86%; die 286,953 um2"
 oei_top_drc_s3,top,signoff,,,,,0,,,c5c425a (layout of oei_top_final_8),"signoff run --only drc --seed 3 -j 4: 584 further windows pass"
+oei_tile_release_1,tile,signoff,40.3,,6.9,,0,6592,37213,2699b50 (layout of oei_tile_final_8),"signoff run --release -j 6 on the clean build: SIGNOFF PASS, 28 checks passed, 908 s"
+oei_top_release_1,top,signoff,17.1,,17.8,,0,7427,56778,2699b50 (layout of oei_top_final_8),"signoff run --release -j 8 on the clean build: SIGNOFF FAIL, 30 checks passed, lvs failed on the n-well tool row, 3,459 s"
