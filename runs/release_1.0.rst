@@ -25,6 +25,9 @@ Runs
    * - ``.ci/run`` (``make ci``), clean clone, empty ``HOME``, ``THREADS=4``
      - b5ba8c8
      - 9 of 9 targets passed in 867 s
+   * - ``.ci/run`` (``make ci``), clean clone, empty ``HOME``, ``THREADS=8``
+     - 41dfb0c
+     - 9 of 9 targets passed in 578 s
    * - ``signoff run signoff/oei_tile.toml --release``
      - 2699b50
      - SIGNOFF PASS, 28 checks passed (the record check among them, within 2% of ``runs/signoff.csv``), 908 s
