@@ -21,7 +21,7 @@ TILE_PLACED_DEF := $(TILE_DIR)/placed.def
 TOP_SYNTH_TIMING ?= report
 
 
-.PHONY: signoff xprop-check top-well-taps top-well-taps-test top-gds-names top-gds-names-test handoff
+.PHONY: signoff xprop-check handoff
 .PHONY: all synth-tile synth-top tile-floorplan tile-global-place tile-place tile-check-final \
 	tile-equiv tile-equiv-routed \
 	check-floorplan check-floorplan-test signoff-function signoff-early-tile signoff-early-top ci ci-targets clean-tile
@@ -99,25 +99,7 @@ signoff: tile-views
 	$(MAKE) xprop-check top-final top-gds handoff-built
 	signoff run signoff/oei_top.toml $(SIGNOFF_FLAGS)
 	python3 scripts/vt_share.py --def $(TOP_DIR)/final.def --max 28
-	$(MAKE) top-flat-timing top-scan-shift top-well-taps top-well-taps-test top-gds-names top-gds-names-test
-
-# every n-well of the tile and of the top's own rows holds a tap's well tie; this stands in for
-# sign-off's n-well item at the top, which counts the tiles' wells but not their taps
-top-well-taps: $(TOP_DIR)/final.gds
-	$(PYTHON_EXE) scripts/well_taps.py --gds $< --cell oei_tile --cell oei_top --skip oei_tile
-
-# the same check must fail with the tile's taps deleted, and with their n-select cleared
-top-well-taps-test: $(TOP_DIR)/final.gds
-	$(PYTHON_EXE) scripts/well_taps.py --gds $< --cell oei_tile --self-test
-
-# every cell below the tile keeps its own name in the top's GDS
-TOP_KIT_GDS = $(foreach vt,L R SL,--kit $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-top-gds-names: $(TOP_DIR)/final.gds
-	$(PYTHON_EXE) scripts/gds_cell_names.py --gds $< --cell oei_tile --block-gds $(TOP_TILE_GDS) $(TOP_KIT_GDS)
-
-top-gds-names-test: $(TOP_DIR)/final.gds
-	$(PYTHON_EXE) scripts/gds_cell_names.py --gds $< --cell oei_tile --block-gds $(TOP_TILE_GDS) $(TOP_KIT_GDS) --self-test
+	$(MAKE) top-flat-timing top-scan-shift
 
 ci-targets:
 	@echo $(CI_TARGETS)

@@ -39,3 +39,5 @@ oei_top_drc_s3,top,signoff,,,,,0,,,c5c425a (layout of oei_top_final_8),"signoff 
 oei_tile_release_1,tile,signoff,40.3,,6.9,,0,6592,37213,2699b50 (layout of oei_tile_final_8),"signoff run --release -j 6 on the clean build: SIGNOFF PASS, 28 checks passed, 908 s"
 oei_top_release_1,top,signoff,17.1,,17.8,,0,7427,56778,2699b50 (layout of oei_top_final_8),"signoff run --release -j 8 on the clean build: SIGNOFF FAIL, 30 checks passed, lvs failed on the n-well tool row, 3,459 s"
 ci_1,both,ci,,,,,,,,41dfb0c,".ci/run in a clean clone with an empty HOME, THREADS=8: 9 of 9 targets passed in 578 s (also at b5ba8c8 with THREADS=4, 867 s)"
+oei_top_final_9,top,final,13.81,0,18.20,0,,7427,56778,uncommitted on f483d50,"oei_top_final_8 from its floorplan with the tile's tap master TAPCELL_ASAP7_75t_R in the top's rows; nets and special nets byte-identical, flat timing reports byte-identical (setup +28.0 ps, hold +33.6/+9.4 ps); 116,044 fill and decap cells now RVT"
+oei_top_lvs_1,top,signoff,,,,,,,,uncommitted on f483d50 (layout of oei_top_final_9),"signoff run --only lvs: PASS, 7 of 7 items, wells 0 n-wells without a tap (2,562 in oei_top_signoff_5), 424 s"

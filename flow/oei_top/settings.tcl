@@ -26,7 +26,9 @@ set row_halo_x 2.7
 set row_halo_y 1.08
 set row_min_width 14.0
 set tap_distance 25
-set tap_cell TAPCELL_ASAP7_75t_L
+# the tile's own tap master, so that one tap master serves both levels (the wells item of
+# sign-off knows a tap by the masters that this level instantiates)
+set tap_cell TAPCELL_ASAP7_75t_R
 
 # units by hierarchy name
 set mid_stage_pattern {u_spine_mid.*}
