@@ -123,7 +123,7 @@ The minimum is the earliest arrival on the early path, and the maximum the lates
 Port budgets
 ------------
 
-The budgets count from the mean arrival of the port's clock at the block's registers, clock gates left out, and the register nearest that mean is the reference of every budget. The chip's clock balancing must hold the neighbours' registers at that mean. The model sessions of run ``oei_top_final_8`` (``make handoff``, nominal and from an ideal edge) put the mean arrival of ``clk`` at 481.4 ps at SS, 398.3 ps at TT and 357.7 ps at FF, and that of ``apb_clk`` at 76.3, 59.9 and 50.8 ps. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF. A budget is the latest arrival at an input or the latest required time at an output. The earliest is 0 ps at every port.
+The budgets count from the mean arrival of the port's clock at the block's registers, clock gates left out, and the register nearest that mean is the reference of every budget. The chip's clock balancing must hold the neighbours' registers at that mean. Timed as sign-off times the top, with the constraints' derates, run ``oei_top_final_8`` puts the mean arrival of ``clk`` at 522.3 ps at SS, 426.4 ps at TT and 380.0 ps at FF, and that of ``apb_clk`` at 101.4, 75.1 and 60.6 ps (Hand-off views, Constraints). Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF. A budget is the latest arrival at an input or the latest required time at an output. The earliest is 0 ps at every port.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ The budgets count from the mean arrival of the port's clock at the block's regis
      - 4 ns
      - ``apb_clk``
 
-``rst_n`` and ``apb_rst_n`` are asynchronous. Their assertion is bounded to one cycle of their clock after the budget, and their release is synchronized inside the block. In func mode ``scan_en`` and ``test_mode`` are held low, and ``scan_out[22:0]`` are false paths for setup. In shift mode both clocks run at 10 ns and every port has a budget of 4 ns, with ``scan_en`` against both clocks. The packaged SDC of each mode holds these budgets (Hand-off views, Constraints).
+``rst_n`` and ``apb_rst_n`` are asynchronous. Their assertion is bounded to one cycle of their clock after the budget, and their release is synchronized inside the block. In func mode ``scan_en`` and ``test_mode`` are held low, and ``scan_out[22:0]`` are false paths for setup. In shift mode both clocks run at 10 ns and every port has a budget of 4 ns, with ``scan_en`` against both clocks. The packaged SDC of each mode and corner holds these budgets with the reference register and the reset bounds written out, and is read without any other file (Hand-off views, Constraints).
 
 Resets
 ------

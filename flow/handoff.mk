@@ -17,6 +17,8 @@ HANDOFF_TOLERANCE := 5
 HANDOFF_EXEMPT := --model-only 'output_max:scan_out*'
 # um of opening round a pin, above the widest spacing of the pin layers
 HANDOFF_CLEARANCE := 0.05
+# ps of port slack between a packaged SDC read alone and the committed one with sign-off's helper
+HANDOFF_SDC_TOLERANCE := 0.1
 # percent between this flow's extraction and sign-off's on the total capacitance
 HANDOFF_SPEF_TOLERANCE := 10
 # fF on any net between a corner's SPEF and the layout's own, which differ only in the order of
@@ -25,19 +27,22 @@ HANDOFF_SPEF_NET_TOLERANCE := 0.1
 
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_top_$(mode)_$(corner).lib))
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/oei_top_$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/oei_top_$(mode).sdc $(HANDOFF_DIR)/oei_top_$(mode)_model.sdc)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/oei_top_$(mode)_$(corner).sdc $(HANDOFF_DIR)/oei_top_$(mode)_$(corner)_model.sdc))
 HANDOFF_SMALL := $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/oei_top_scan.json
 HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/oei_top_scan_cells.txt \
 	$(addprefix $(HANDOFF_DIR)/oei_top,.v .def .gds)
 
-.PHONY: handoff-built handoff-check handoff-check-model handoff-check-abstract handoff-check-files \
-	handoff-test handoff-check-model-test handoff-check-abstract-test handoff-check-files-test handoff-views
+.PHONY: handoff-built handoff-check handoff-check-model handoff-check-abstract handoff-check-files handoff-check-sdc \
+	handoff-test handoff-check-model-test handoff-check-abstract-test handoff-check-files-test handoff-check-sdc-test \
+	handoff-views
 
 $(HANDOFF_DIR)/%: private THREADS := $(HANDOFF_THREADS)
 
 # the manifest is written on every call, since the run name is no file
 handoff: $(HANDOFF_FILES) $(call content,scripts/handoff_manifest.py)
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: HANDOFF_RUN must name the layout run"; exit 1; }
+	rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/oei_top_$(mode).sdc $(HANDOFF_DIR)/oei_top_$(mode)_model.sdc)
 	python3 scripts/handoff_manifest.py --run $(HANDOFF_RUN) --layout $(HANDOFF_LAYOUT) --out $(HANDOFF_DIR)/manifest.json $(HANDOFF_FILES)
 
 # layout files as they are
@@ -53,15 +58,24 @@ $(HANDOFF_DIR)/oei_top.gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# constraints of each mode at the block's boundary, and the copies that the models are written from
-$(HANDOFF_DIR)/oei_top_%.sdc: $(call content,constraints/oei_top_%.sdc)
-	@mkdir -p $(@D)
-	cp $(call src,$<) $@
+# constraints of each mode and corner at the block's boundary with the figures of sign-off's helper
+# written in, and the same without driving cells for the models, in the top as sign-off times it
+HANDOFF_BLOCK_INPUTS = $(call content,flow/oei_top/handoff_block.tcl) $(HANDOFF_DIR)/oei_top.v
 
-$(HANDOFF_DIR)/oei_top_%_model.sdc: $(call content,constraints/oei_top_%.sdc)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $(call src,$<) > $@
-	! grep -q set_driving_cell $@
+# handoff_sdc MODE CORNER SUFFIX MODEL
+define handoff_sdc
+$(HANDOFF_DIR)/oei_top_$(1)_$(2)$(3).sdc: $(call content,flow/oei_top/handoff_sdc.tcl constraints/oei_top_$(1).sdc) \
+  $(HANDOFF_BLOCK_INPUTS) $(HANDOFF_DIR)/oei_top_$(2).spef $(HANDOFF_TILE_VIEWS)/oei_tile_$(2).lib
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC_MODEL=$(4) HANDOFF_SDC_SOURCE=constraints/oei_top_$(1).sdc \
+	  HANDOFF_SDC_SHA256=$$$$(sha256sum constraints/oei_top_$(1).sdc | cut -c1-64) \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$(2).spef \
+	  HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/oei_tile_$(2).lib HANDOFF_SDC=$$@ \
+	  $$(call run_pnr,flow/oei_top/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$(1)_$(2)$(3).log)
+	$(if $(filter 1,$(4)),! grep -q '^[[:space:]]*set_driving_cell' $$@,grep -q '^[[:space:]]*set_driving_cell' $$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner),,0))\
+  $(eval $(call handoff_sdc,$(mode),$(corner),_model,1))))
 
 # abstract
 $(HANDOFF_DIR)/oei_top.lef: $(call content,flow/oei_top/handoff_lef.tcl) $(HANDOFF_LAYOUT)/10_final.odb $(HANDOFF_LAYOUT)/final.def
@@ -79,9 +93,9 @@ HANDOFF_FLAT_INPUTS = $(call content,flow/oei_top/handoff_flat.tcl) $(HANDOFF_DI
 # handoff_model MODE
 define handoff_model
 $(HANDOFF_DIR)/oei_top_$(1)_%.lib: $(call content,flow/oei_top/handoff_model.tcl) $(HANDOFF_FLAT_INPUTS) \
-  $(HANDOFF_DIR)/oei_top_%.spef $(HANDOFF_DIR)/oei_top_$(1)_model.sdc $(HANDOFF_TILE_VIEWS)/oei_tile_%.spef
+  $(HANDOFF_DIR)/oei_top_%.spef $(HANDOFF_DIR)/oei_top_$(1)_%_model.sdc $(HANDOFF_TILE_VIEWS)/oei_tile_%.spef
 	@mkdir -p $$(@D)/logs
-	HANDOFF_CORNER=$$* HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/oei_top_$(1)_model.sdc \
+	HANDOFF_CORNER=$$* HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_DIR)/oei_top_$(1)_$$*_model.sdc \
 	  HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$$*.spef \
 	  HANDOFF_TILE_NETLIST=$(HANDOFF_TILE_VIEWS)/oei_tile.v HANDOFF_TILE_SPEF=$(HANDOFF_TILE_VIEWS)/oei_tile_$$*.spef \
 	  HANDOFF_LIB=$$@ $$(call run_pnr,flow/oei_top/handoff_model.tcl,$$(@D)/logs/model_$(1)_$$*.log)
@@ -104,9 +118,9 @@ handoff-views: $(HANDOFF_SMALL)
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $(HANDOFF_SMALL) $(HANDOFF_VIEWS)/
 
-handoff-check: handoff-check-model handoff-check-abstract handoff-check-files
+handoff-check: handoff-check-model handoff-check-abstract handoff-check-files handoff-check-sdc
 
-handoff-test: handoff-check-model-test handoff-check-abstract-test handoff-check-files-test
+handoff-test: handoff-check-model-test handoff-check-abstract-test handoff-check-files-test handoff-check-sdc-test
 
 # model against flat timing of both levels, port by port, at SS and FF in both modes
 handoff-check-model: $(foreach item,$(HANDOFF_CHECKED),$(HANDOFF_DIR)/checks/model_$(item).rpt)
@@ -120,10 +134,10 @@ $(HANDOFF_DIR)/checks/oei_top_%_ports.sdc: $(HANDOFF_DIR)/oei_top_%_model.sdc
 # handoff_ports MODE CORNER
 define handoff_ports
 $(HANDOFF_DIR)/checks/ports_$(1)_$(2).rpt: $(call content,flow/oei_top/handoff_ports.tcl) $(HANDOFF_FLAT_INPUTS) \
-  $(HANDOFF_DIR)/oei_top_$(2).spef $(HANDOFF_DIR)/checks/oei_top_$(1)_ports.sdc $(HANDOFF_TILE_VIEWS)/oei_tile.v \
+  $(HANDOFF_DIR)/oei_top_$(2).spef $(HANDOFF_DIR)/checks/oei_top_$(1)_$(2)_ports.sdc $(HANDOFF_TILE_VIEWS)/oei_tile.v \
   $(HANDOFF_TILE_VIEWS)/oei_tile_$(2).spef
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/checks/oei_top_$(1)_ports.sdc HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v \
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/checks/oei_top_$(1)_$(2)_ports.sdc HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v \
 	  HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$(2).spef HANDOFF_TILE_NETLIST=$(HANDOFF_TILE_VIEWS)/oei_tile.v \
 	  HANDOFF_TILE_SPEF=$(HANDOFF_TILE_VIEWS)/oei_tile_$(2).spef HANDOFF_REPORT=$$@ \
 	  $$(call run_pnr,flow/oei_top/handoff_ports.tcl,$(HANDOFF_DIR)/logs/ports_$(1)_$(2).log)
@@ -176,13 +190,14 @@ handoff-check-abstract-test: $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_DIR)/oei_top.d
 # package against what sign-off judged in its last whole run of the top
 HANDOFF_FILES_CHECK = python3 scripts/handoff_files_check.py --config signoff/oei_top.toml --signoff $(HANDOFF_SIGNOFF) \
 	--layout $(HANDOFF_LAYOUT) --block $(HANDOFF_TILE_VIEWS)/oei_tile.v --def $(HANDOFF_DIR)/oei_top.def \
-	--gds $(HANDOFF_DIR)/oei_top.gds $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_DIR)/oei_top_$(mode).sdc) \
+	--gds $(HANDOFF_DIR)/oei_top.gds $(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/oei_top_$(corner).spef) \
 	--spef-tolerance $(HANDOFF_SPEF_TOLERANCE) --spef-net-tolerance $(HANDOFF_SPEF_NET_TOLERANCE)
 
 handoff-check-files: $(HANDOFF_DIR)/checks/files.rpt
 
-$(HANDOFF_DIR)/checks/files.rpt: $(call content,scripts/handoff_files_check.py scripts/handoff_def.py) $(HANDOFF_FILES) \
+$(HANDOFF_DIR)/checks/files.rpt: $(call content,scripts/handoff_files_check.py scripts/handoff_def.py $(HANDOFF_MODES:%=constraints/oei_top_%.sdc)) \
+  $(HANDOFF_FILES) \
   $(HANDOFF_SIGNOFF)/report.json
 	@mkdir -p $(@D)
 	$(HANDOFF_FILES_CHECK) --netlist $(HANDOFF_DIR)/oei_top.v --report $@.new
@@ -196,3 +211,65 @@ handoff-check-files-test: $(HANDOFF_FILES) $(HANDOFF_SIGNOFF)/report.json
 	  > $(HANDOFF_DIR)/tests/files.log 2>&1; then echo "the files check passed a spoiled netlist"; exit 1; fi
 	grep "fault: netlist: .* differs from" $(HANDOFF_DIR)/tests/files.rpt
 	grep "fault: netlist: .* wired otherwise" $(HANDOFF_DIR)/tests/files.rpt
+
+# each packaged SDC read alone against the committed one read with sign-off's helper, both in the
+# top as sign-off times it at the file's corner
+handoff-check-sdc: $(patsubst $(HANDOFF_DIR)/oei_top_%.sdc,$(HANDOFF_DIR)/checks/sdc_%.rpt,$(HANDOFF_SDCS))
+	cat $^ | grep -E '^(pass|FAIL)'
+
+$(HANDOFF_DIR)/checks/oei_top_%_committed_model.sdc: $(call content,constraints/oei_top_%.sdc)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $(call src,$<) > $@
+
+# handoff_sdc_slacks MODE CORNER KIND SDC ALONE
+define handoff_sdc_slacks
+$(HANDOFF_DIR)/checks/sdc_$(1)_$(2)$(3)_$(if $(filter 1,$(5)),alone,committed).slacks: $(call content,flow/oei_top/handoff_sdc_slacks.tcl) \
+  $(HANDOFF_BLOCK_INPUTS) $(4) $(HANDOFF_DIR)/oei_top_$(2).spef $(HANDOFF_TILE_VIEWS)/oei_tile_$(2).lib
+	@mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(4) HANDOFF_SDC_ALONE=$(5) HANDOFF_REPORT=$$@ \
+	  HANDOFF_TOP_NETLIST=$(HANDOFF_DIR)/oei_top.v HANDOFF_TOP_SPEF=$(HANDOFF_DIR)/oei_top_$(2).spef \
+	  HANDOFF_TILE_LIB=$(HANDOFF_TILE_VIEWS)/oei_tile_$(2).lib \
+	  $$(call run_pnr,flow/oei_top/handoff_sdc_slacks.tcl,$$(@:.slacks=.log))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_slacks,$(mode),$(corner),,constraints/oei_top_$(mode).sdc,0))\
+  $(eval $(call handoff_sdc_slacks,$(mode),$(corner),_model,$(HANDOFF_DIR)/checks/oei_top_$(mode)_committed_model.sdc,0))\
+  $(eval $(call handoff_sdc_slacks,$(mode),$(corner),,$(HANDOFF_DIR)/oei_top_$(mode)_$(corner).sdc,1))\
+  $(eval $(call handoff_sdc_slacks,$(mode),$(corner),_model,$(HANDOFF_DIR)/oei_top_$(mode)_$(corner)_model.sdc,1))))
+
+HANDOFF_SDC_CHECK = python3 scripts/handoff_sdc_check.py --tolerance $(HANDOFF_SDC_TOLERANCE)
+
+$(HANDOFF_DIR)/checks/sdc_%.rpt: $(call content,scripts/handoff_sdc_check.py) $(HANDOFF_DIR)/oei_top_%.sdc \
+  $(HANDOFF_DIR)/checks/sdc_%_alone.slacks $(HANDOFF_DIR)/checks/sdc_%_committed.slacks
+	$(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/oei_top_$*.sdc --log $(HANDOFF_DIR)/checks/sdc_$*_alone.log \
+	  --slacks $(HANDOFF_DIR)/checks/sdc_$*_alone.slacks --reference $(HANDOFF_DIR)/checks/sdc_$*_committed.slacks \
+	  --report $@.new
+	mv $@.new $@
+
+# func at SS with the helper's source line kept, and with the load stream's input budget 5 ps
+# tighter, must each fail
+HANDOFF_SDC_SPOILED := sourced budget
+
+$(HANDOFF_DIR)/tests/oei_top_sourced.sdc: $(HANDOFF_DIR)/oei_top_func_slow.sdc
+	@mkdir -p $(@D)
+	sed 's|^set_propagated_clock \[all_clocks\]$$|source /opt/signoff/sdc.tcl\n&|' $< > $@
+	grep -q '^source /opt/signoff/sdc.tcl$$' $@
+
+$(HANDOFF_DIR)/tests/oei_top_budget.sdc: $(HANDOFF_DIR)/oei_top_func_slow.sdc
+	@mkdir -p $(@D)
+	sed 's|-max 450 \[get_ports {load_valid|-max 455 [get_ports {load_valid|' $< > $@
+	grep -q -- '-max 455 \[get_ports {load_valid' $@
+
+$(foreach spoiled,$(HANDOFF_SDC_SPOILED),$(eval $(call handoff_sdc_slacks,test,slow,_$(spoiled),$(HANDOFF_DIR)/tests/oei_top_$(spoiled).sdc,1)))
+
+handoff-check-sdc-test: $(foreach spoiled,$(HANDOFF_SDC_SPOILED),$(HANDOFF_DIR)/checks/sdc_test_slow_$(spoiled)_alone.slacks) \
+  $(HANDOFF_DIR)/checks/sdc_func_slow_committed.slacks $(call content,scripts/handoff_sdc_check.py)
+	for spoiled in $(HANDOFF_SDC_SPOILED); do \
+	  if $(HANDOFF_SDC_CHECK) --sdc $(HANDOFF_DIR)/tests/oei_top_$$spoiled.sdc --log $(HANDOFF_DIR)/checks/sdc_test_slow_$${spoiled}_alone.log \
+	    --slacks $(HANDOFF_DIR)/checks/sdc_test_slow_$${spoiled}_alone.slacks --reference $(HANDOFF_DIR)/checks/sdc_func_slow_committed.slacks \
+	    --report $(HANDOFF_DIR)/tests/sdc_$$spoiled.rpt > $(HANDOFF_DIR)/tests/sdc_$$spoiled.log 2>&1; then \
+	    echo "the SDC check passed $(HANDOFF_DIR)/tests/oei_top_$$spoiled.sdc"; exit 1; fi; \
+	done
+	grep "fault: oei_top_sourced.sdc line [0-9]* sources another file: source /opt/signoff/sdc.tcl" $(HANDOFF_DIR)/tests/sdc_sourced.rpt
+	grep "fault: oei_top_sourced.sdc: the timer said: handoff sdc slacks: fault: .*the constraints source /opt/signoff/sdc.tcl" $(HANDOFF_DIR)/tests/sdc_sourced.rpt
+	grep "fault: oei_top_budget.sdc: setup slack at load_valid is" $(HANDOFF_DIR)/tests/sdc_budget.rpt

@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -12,6 +13,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import handoff_def  # noqa: E402
 from handoff_scan import scan_shift  # noqa: E402
+
+
+SDC_NAME = re.compile(r"oei_top_([a-z]+)_(slow|typical|fast)(_model)?\.sdc")
+SDC_HEADER = re.compile(r"# oei_top (?P<mode>[a-z]+) mode(?P<model> without set_driving_cell)?: written by flow/oei_top/handoff_sdc\.tcl "
+                        r"\(make handoff\) from (?P<source>\S+) \(sha256 (?P<sha256>[0-9a-f]{64})\) at the (?P<corner>[a-z]+) corner, "
+                        r"times in ps and loads in fF")
+DRIVING_CELL = re.compile(r"^\s*set_driving_cell")
 
 
 def sha256(path):
@@ -98,7 +106,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="netlist of a hardened block, for its ports")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE of the package")
+    parser.add_argument("--sdc", action="append", default=[], help="packaged SDC")
     parser.add_argument("--spef", action="append", default=[], help="CORNER=FILE of the package")
     parser.add_argument("--spef-tolerance", type=float, required=True, help="percent on the total capacitance")
     parser.add_argument("--spef-net-tolerance", type=float, required=True, help="fF on a net against the layout's SPEF")
@@ -133,14 +141,44 @@ def main():
             continue
         same(key, packaged, files[key])
 
-    # constraints of each mode
+    # constraints of each mode and corner: the generator's output from the committed file that sign-off judged
     modes = {mode["name"]: mode.get("sdc", []) for mode in config.get("mode", [])}
-    for item in args.sdc:
-        mode, _, packaged = item.partition("=")
+    bodies = {}
+    for packaged in args.sdc:
+        name = os.path.basename(packaged)
+        match = SDC_NAME.fullmatch(name)
+        if not match:
+            faults.append("sdc: %s is not named oei_top_MODE_CORNER.sdc or oei_top_MODE_CORNER_model.sdc" % packaged)
+            continue
+        mode, corner, model = match.groups()
         if len(modes.get(mode, [])) != 1:
             faults.append("mode %s has not exactly one SDC in %s" % (mode, args.config))
             continue
-        same("sdc " + mode, packaged, modes[mode][0])
+        committed = modes[mode][0]
+        with open(packaged) as file:
+            first, _, body = file.read().partition("\n")
+        header = SDC_HEADER.fullmatch(first)
+        if not header:
+            faults.append("sdc: the first line of %s is not the generator's: %s" % (name, first))
+            continue
+        if header.group("mode") != mode or header.group("corner") != corner or bool(header.group("model")) != bool(model) \
+                or header.group("source") != committed:
+            faults.append("sdc: %s says it is %s" % (name, first))
+            continue
+        actual = sha256(committed)
+        expected = judged.get(committed)
+        if expected is None:
+            faults.append("sdc %s: sign-off's report has no checksum of %s" % (name, committed))
+        elif header.group("sha256") != actual or actual != expected:
+            faults.append("sdc: %s was written from another %s than the committed one that sign-off judged" % (name, committed))
+        lines.append("%-10s from %s %s, judged %s" % ("sdc", committed, header.group("sha256")[:16],
+                                                      "equal" if header.group("sha256") == expected else "DIFFERS"))
+        bodies[(mode, corner, bool(model))] = body
+    for (mode, corner, model), body in sorted(bodies.items()):
+        driven = any(DRIVING_CELL.match(line) for line in body.splitlines())
+        if driven == model:
+            faults.append("sdc: oei_top_%s_%s%s.sdc %s set_driving_cell" % (mode, corner, "_model" if model else "",
+                                                                          "holds" if model else "lacks"))
 
     # the netlist: the layout's own, wired as the judged DEF is
     layout_netlist = os.path.join(args.layout, "final.v")

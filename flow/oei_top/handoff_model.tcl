@@ -5,9 +5,6 @@ foreach name {HANDOFF_MODE HANDOFF_LIB} {
 }
 source [file dirname [info script]]/handoff_flat.tcl
 set mode $::env(HANDOFF_MODE)
-foreach clock {clk apb_clk} {
-  puts [format "mean register clock arrival %s %s %s: %.1f ps" $clock $mode $corner [mean_clock_arrival $clock]]
-}
 
 # the tool's own first line gives way to the generator's, since the view is committed
 set lib $::env(HANDOFF_LIB)
