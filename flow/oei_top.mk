@@ -15,7 +15,7 @@ TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7
 TOP_ODB = $(TOP_DIR)/$(1).odb
 TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
 
-.PHONY: top-floorplan top-grid top-ir top-ir-final top-ir-final-test top-place top-cts top-global-route top-route top-eco top-final top-gds \
+.PHONY: top-floorplan top-grid top-ir top-ir-test top-place top-cts top-global-route top-route top-eco top-final top-gds \
 	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top
 
 top-floorplan: $(call TOP_ODB,2_pins)
@@ -23,12 +23,6 @@ top-floorplan: $(call TOP_ODB,2_pins)
 top-grid: $(call TOP_ODB,3_grid)
 
 top-ir: $(TOP_DIR)/reports/ir_3_grid.rpt
-
-# the same analysis on the routed layout, with each tile drawing its budget through the top's grid,
-# which sign-off's drop analysis of the top leaves out (its tile view states no power)
-top-ir-final: $(TOP_DIR)/reports/ir_10_final.rpt
-
-$(TOP_DIR)/reports/ir_10_final.rpt: $(TOP_DIR)/final.def
 
 top-place: $(call TOP_ODB,6_detail_place)
 
@@ -81,11 +75,11 @@ $(TOP_DIR)/reports/ir_%.rpt: $(call content,$(TOP_FLOW)/ir.tcl) $(TOP_DIR)/%.odb
 	IR_STAGE=$* $(call run_pnr,$(call src,$<),$(TOP_DIR)/$*_ir.log)
 	test -s $@
 
-# with the limit set below the drop that the layout has, the check must fail
-top-ir-final-test: $(TOP_DIR)/final.def
-	if IR_STAGE=10_final IR_LIMIT_PCT=1.0 THREADS=$(TOP_THREADS) OEI_TOP_DIR=$(TOP_DIR) OEI_TOP_NETLIST=$(TOP_PNR_NETLIST) \
+# with the limit set below the drop that the grid has, the check must fail
+top-ir-test: $(call TOP_ODB,3_grid)
+	if IR_STAGE=3_grid IR_LIMIT_PCT=0.5 THREADS=$(TOP_THREADS) OEI_TOP_DIR=$(TOP_DIR) OEI_TOP_NETLIST=$(TOP_PNR_NETLIST) \
 	  OEI_TOP_SDC=$(TOP_SDC) OEI_TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) OEI_TILE_LEF=$(TOP_TILE_LEF) OEI_TILE_LIB=$(TOP_TILE_LIB) \
-	  $(PNR) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/ir_test.log 2>&1; then echo "the drop check passed a 1% limit"; exit 1; fi
+	  $(PNR) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/ir_test.log 2>&1; then echo "the drop check passed a 0.5% limit"; exit 1; fi
 	grep "static drop over the top's share" $(TOP_DIR)/ir_test.log
 
 $(call TOP_ODB,4_global_place): $(call content,$(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl) $(call TOP_ODB,3_grid) $(TOP_FLOW_INPUTS)

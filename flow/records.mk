@@ -30,7 +30,13 @@ RECORDS_WORKLOAD := +test=workload +period_ns=1.111
 RECORDS_POWER = python3 scripts/records_power.py --layout $(RECORDS_TOP) --workload "oei_top_tb $(RECORDS_WORKLOAD)" \
 	--limits signoff/oei_top.limits.toml --signoff runs/signoff.csv --instances $(RECORDS_DIR)/power_cells.tsv
 
-.PHONY: records records-test records-paths records-power
+.PHONY: records records-test records-paths records-power records-ir records-ir-test
+
+# sign-off's drop analysis of the top, read where the last whole run left it
+RECORDS_SIGNOFF ?= build/signoff/oei_top
+RECORDS_IR_RUN ?=
+RECORDS_IR = python3 scripts/records_ir.py --def $(RECORDS_TOP)/final.def --lef $(RECORDS_TILE)/views/oei_tile.lef \
+	--config signoff/oei_top.toml --volts 0.7
 
 # the layouts are read where they stand and never rebuilt from here, so these targets name no
 # layout file as a prerequisite; each script fails on a missing or unreadable input
@@ -51,6 +57,29 @@ records-paths:
 	  RECORD_REPORT=$(RECORDS_DIR)/paths_fast.rpt $(call run_pnr,scripts/records_paths.tcl,$(RECORDS_DIR)/paths_fast.log)
 	$(RECORDS_PATHS) --slow $(RECORDS_DIR)/paths_slow.rpt --out $(RECORDS_DIR)/paths.txt > $(RECORDS_DIR)/paths.log
 	@echo "paths written to $(RECORDS_DIR)/paths.txt"
+
+# where the drop lies and what each tile draws, from the per-pin and per-segment files of the ir step
+records-ir:
+	@test -n "$(RECORDS_IR_RUN)" || { echo "records-ir: RECORDS_IR_RUN must name the sign-off run"; exit 1; }
+	@mkdir -p $(RECORDS_DIR)
+	$(RECORDS_IR) --ir $(RECORDS_SIGNOFF)/ir --run $(RECORDS_IR_RUN) --out $(RECORDS_DIR)/ir.txt
+	@echo "drop record written to $(RECORDS_DIR)/ir.txt"
+
+# a voltage file without one tile's terminal, and current files in which the tiles draw nothing,
+# must each fail
+records-ir-test:
+	@mkdir -p $(RECORDS_TEST)/ir_terminal $(RECORDS_TEST)/ir_current
+	for file in VDD.current.csv VSS.current.csv VSS.voltage.csv; do ln -sfn $(abspath $(RECORDS_SIGNOFF))/ir/$$file $(RECORDS_TEST)/ir_terminal/$$file; done
+	python3 scripts/records_break.py drop-line --match 'g_tile\[5\].u_tile,VDD' $(RECORDS_SIGNOFF)/ir/VDD.voltage.csv $(RECORDS_TEST)/ir_terminal/VDD.voltage.csv
+	if $(RECORDS_IR) --ir $(RECORDS_TEST)/ir_terminal --run test --out $(RECORDS_TEST)/ir_terminal.txt > $(RECORDS_TEST)/ir_terminal.log 2>&1; then \
+	  echo "records_ir passed a voltage file without a tile"; exit 1; fi
+	grep "VDD: no terminal of g_tile\[5\].u_tile" $(RECORDS_TEST)/ir_terminal.log
+	for net in VDD VSS; do ln -sfn $(abspath $(RECORDS_SIGNOFF))/ir/$$net.voltage.csv $(RECORDS_TEST)/ir_current/$$net.voltage.csv; \
+	  awk -F, '!(($$1 == "M6" && $$4 == "M7") || ($$1 == "M7" && $$4 == "M6"))' $(RECORDS_SIGNOFF)/ir/$$net.current.csv > $(RECORDS_TEST)/ir_current/$$net.current.csv; done
+	if $(RECORDS_IR) --ir $(RECORDS_TEST)/ir_current --run test --out $(RECORDS_TEST)/ir_current.txt > $(RECORDS_TEST)/ir_current.log 2>&1; then \
+	  echo "records_ir passed tiles that draw no current"; exit 1; fi
+	grep "fault: VDD g_tile\[0\].u_tile: 0.000 mA through its pin vias" $(RECORDS_TEST)/ir_current.log
+	@echo "records_ir failed on both broken inputs"
 
 # the whole design's dump is large, so only the top's ports are kept, and the router plays them
 # through the flat netlist

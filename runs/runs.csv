@@ -41,3 +41,4 @@ oei_top_release_1,top,signoff,17.1,,17.8,,0,7427,56778,2699b50 (layout of oei_to
 ci_1,both,ci,,,,,,,,41dfb0c,".ci/run in a clean clone with an empty HOME, THREADS=8: 9 of 9 targets passed in 578 s (also at b5ba8c8 with THREADS=4, 867 s)"
 oei_top_final_9,top,final,13.81,0,18.20,0,,7427,56778,uncommitted on f483d50,"oei_top_final_8 from its floorplan with the tile's tap master TAPCELL_ASAP7_75t_R in the top's rows; nets and special nets byte-identical, flat timing reports byte-identical (setup +28.0 ps, hold +33.6/+9.4 ps); 116,044 fill and decap cells now RVT"
 oei_top_lvs_1,top,signoff,,,,,,,,uncommitted on f483d50 (layout of oei_top_final_9),"signoff run --only lvs: PASS, 7 of 7 items, wells 0 n-wells without a tap (2,562 in oei_top_signoff_5), 424 s"
+oei_top_ir_1,top,signoff,,,,,,,,uncommitted on 6051db5 (layout of oei_top_final_9),"signoff run --only power,ir with power.macro_mw.oei_tile = 9.23 (power record of oei_top_final_8): power 192.7 mW (was 135.1), drop 1.287% VSS and 0.828% VDD at the SRAMs, unchanged; every tile draws 13.3 to 14.4 mA through its M6 pin vias (make records-ir)"
