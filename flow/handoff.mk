@@ -203,7 +203,8 @@ $(HANDOFF_DIR)/checks/files.rpt: $(call content,scripts/handoff_files_check.py s
 	$(HANDOFF_FILES_CHECK) --netlist $(HANDOFF_DIR)/oei_top.v --report $@.new
 	mv $@.new $@
 
-# a netlist with one buffer input moved to another net must fail
+# a netlist with one buffer input moved to another net must fail, and so must an SDC whose first
+# line names other constraints than those that sign-off judged
 handoff-check-files-test: $(HANDOFF_FILES) $(HANDOFF_SIGNOFF)/report.json
 	@mkdir -p $(HANDOFF_DIR)/tests
 	python3 scripts/handoff_spoil.py netlist $(HANDOFF_DIR)/oei_top.v $(HANDOFF_DIR)/tests/spoiled.v
@@ -211,6 +212,13 @@ handoff-check-files-test: $(HANDOFF_FILES) $(HANDOFF_SIGNOFF)/report.json
 	  > $(HANDOFF_DIR)/tests/files.log 2>&1; then echo "the files check passed a spoiled netlist"; exit 1; fi
 	grep "fault: netlist: .* differs from" $(HANDOFF_DIR)/tests/files.rpt
 	grep "fault: netlist: .* wired otherwise" $(HANDOFF_DIR)/tests/files.rpt
+	@mkdir -p $(HANDOFF_DIR)/tests/sdc
+	sed '1s/sha256 [0-9a-f]*/sha256 $(subst x,0,xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx)/' $(HANDOFF_DIR)/oei_top_func_slow.sdc \
+	  > $(HANDOFF_DIR)/tests/sdc/oei_top_func_slow.sdc
+	if $(HANDOFF_FILES_CHECK) --sdc $(HANDOFF_DIR)/tests/sdc/oei_top_func_slow.sdc --netlist $(HANDOFF_DIR)/oei_top.v \
+	  --report $(HANDOFF_DIR)/tests/files_sdc.rpt > $(HANDOFF_DIR)/tests/files_sdc.log 2>&1; then \
+	  echo "the files check passed an SDC written from other constraints"; exit 1; fi
+	grep "fault: sdc: oei_top_func_slow.sdc was written from another" $(HANDOFF_DIR)/tests/files_sdc.rpt
 
 # each packaged SDC read alone against the committed one read with sign-off's helper, both in the
 # top as sign-off times it at the file's corner
