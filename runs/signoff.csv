@@ -25,7 +25,7 @@ oei_top,exceptions,22
 oei_top,hold_slack_ns,0.01781
 oei_top,max_delays_ns,22.8466
 oei_top,period_ns,1.111
-oei_top,power_mw,135.097
+oei_top,power_mw,192.72
 oei_top,setup_slack_ns,0.017085
 oei_top,synth_cells,26438
 oei_top,timed_endpoints,42465
