@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, and a third, from the layouts and sign-off runs, as R3-1 to R3-8. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, and a fourth, from a reading of release 1.0, as R4-1 to R4-3. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -141,8 +141,8 @@ The third set came from reading the layouts and the sign-off runs against the pl
    * - R3-3
      - Sign-off's lvs check counts 2,562 n-wells of the top with no tap, every row pair of the fourteen tiles. The merged GDS held 228 of the tile's 237 cells under a ``$1`` name, because the merge read the kit's cells a second time with the tile.
      - medium
-     - The merge folds each second copy into its first where both are drawn alike, so every cell below the tile keeps its name (``make top-gds-names``, which fails on a renamed tap). Neither that nor the tile's macro entry given ``report`` = the tile's passing run changes sign-off's count, so the item stays a tool row. The project's n-well check now finds each well's tie (n+ diffusion under n-select, contacted to the VDD rail) in the tap's own drawing.
-     - ``make top-well-taps`` (183 wells of the tile and 962 of the top's rows, each with a tie) and ``make top-well-taps-test`` (fails with the taps deleted, and with their n-select cleared); ``make top-gds-names-test``
+     - The merge folds each second copy into its first where both are drawn alike, so every cell below the tile keeps its name. That did not change sign-off's count, nor did the tile's macro entry given ``report`` = the tile's passing run. The cause lay on the project's side (R4-1): the top's rows used another tap master than the tile's, and the wells item knows a tap by the masters that the top instantiates. With one master at both levels the item passes.
+     - ``oei_top_lvs_1`` (lvs on ``oei_top_final_9``, 0 n-wells without a tap); R4-1
    * - R3-4
      - The flow's extraction gave the 0.16 um clock trunk a fifth of the resistance per micron that sign-off's gave it, because sign-off prices every wire at its layer's one rule width. The ECO made up for it with fixed guesses (a 25 ps port lead and a 12 ps margin), and the flow balanced the tree on figures that sign-off did not see.
      - high
@@ -168,3 +168,33 @@ The third set came from reading the layouts and the sign-off runs against the pl
      - low
      - The bench does 13.5% less work, counted in instructions, without dropping a case or a check: ``res_ready`` is driven only when it changes, and back-to-back APB accesses take two ``apb_clk`` cycles. The directed tests of R3-6 then added 1.6%. Sign-off's RTL simulation figure for the eleven runs was 27.6 s in the whole run ``oei_top_signoff_5`` and 27.4 s in ``make ci``, under the 40 s guidance. Earlier sign-off runs had reported 41 to 56 s for the runs under load in a note of the bench check, which these runs did not print; whether the two are the same measure was not checked.
      - sign-off's bench check times each run; callgrind counts in the record "Top bench, measured Boys latency and throughput"
+
+Fourth set of cases
+-------------------
+
+The fourth set came from reading release 1.0 (commit f483d50): the README, ``signoff/pending``, the constraints, the packaged views' sources, the mutant record and the layout picture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Sign-off's wells item counted 2,562 n-wells of the top with no tap, every row pair of the fourteen tiles, and the pending row blamed the tool. The item knows a tap by the LEF class of the masters that the top's database instantiates. The top's rows used ``TAPCELL_ASAP7_75t_L``, the tile's ``TAPCELL_ASAP7_75t_R``, and no instance of the top used the tile's master, so the tile's taps were not taken as taps.
+     - high
+     - The top's rows take the tile's master (same class and size), and the top is rebuilt from its floorplan stage (run ``oei_top_final_9``: nets and timing unchanged, fill beside the taps now RVT). The pending row is removed, and ``scripts/well_taps.py`` and ``scripts/gds_cell_names.py``, which stood in for the item, are removed with their make targets.
+     - ``oei_top_lvs_1``: lvs passes 7 of 7 items, wells 0 (was 2,562); the whole runs of release 1.1
+   * - R4-2
+     - Sign-off's drop analysis gave each tile the 5.11 mW of the tile's own bench, while the power record measures 9.2 mW a tile on the top's workload. Its drop figure stayed at 1.29% with and without the tiles' power, so it was not shown that it draws their current, and the project's own drop check stood beside it.
+     - medium
+     - The top's sign-off configuration gives each tile 9.23 mW, the largest of the fourteen in the power record of ``oei_top_final_8`` (``power.macro_mw``). ``scripts/records_ir.py`` reads sign-off's per-pin voltage and per-segment current files: each tile's current flows through the vias from the top's M7 straps into its M6 supply pins, and the worst drop lies at the SRAM macros, away from the tiles, which is why the figure did not move. ``make top-ir-final`` and its test are removed, since sign-off's analysis draws the tiles' current; the grid stage's own check keeps a test (``make top-ir-test``).
+     - IR_R42_COVER
+   * - R4-3
+     - The packaged ``oei_top_func.sdc`` and ``oei_top_shift.sdc`` and the model SDCs sourced sign-off's SDC helper by its install path, so a chip team's timer stops at that line.
+     - medium
+     - The package holds plain SDC, one file for each mode and corner, written by ``flow/oei_top/handoff_sdc.tcl`` from the committed constraints: each budget names its reference register, and the reset bounds hold the mean arrival of that corner as a figure. The committed constraints, which the flow and sign-off read, are unchanged.
+     - ``make handoff-check-sdc`` (each file read alone, every port's setup and hold slack within 0.1 ps of the committed SDC's) and ``make handoff-check-sdc-test`` (fails with the ``source`` line kept and with one budget changed)

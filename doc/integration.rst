@@ -226,18 +226,15 @@ The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh above. The sp
    * - Figure
      - Value
      - Run
-   * - static drop, worst rail, sign-off
-     - 1.29% (VSS), against 2%
-     - ``oei_top_signoff_5``
-   * - static drop with every tile at its 25 mW budget, the project's check
-     - 1.93% (VDD), 1.88% (VSS)
-     - ``make top-ir-final`` on ``oei_top_final_8``
+   * - static drop, worst rail, sign-off, with each tile at its workload power of 9.23 mW
+     - 1.29% (VSS, at the SRAM macros), against 2%; 0.74% at the worst tile (VDD)
+     - ``oei_top_ir_1``, record "Tiles' workload power in the top's drop analysis"
    * - static drop inside the tile
      - 0.27%, against 1%
      - ``oei_tile_signoff_3``
-   * - power, sign-off, the tiles at their own run's 5.11 mW
-     - 135.1 mW
-     - ``oei_top_signoff_5``
+   * - power, sign-off, the tiles at their workload power of 9.23 mW
+     - 192.7 mW
+     - ``oei_top_ir_1``
    * - power, the design on the workload at TT (tiles 129.1 mW, top 10.6 mW, SRAMs 23.4 mW)
      - 163.2 mW, 193.6 mW with the SRAM budgets
      - record "Power at TT on the workload"
@@ -248,7 +245,7 @@ The block's supplies are ``VDD`` and ``VSS`` on the M8 and M9 mesh above. The sp
      - 3.0% (1,108 of 37,213)
      - ``oei_tile_final_8``, record "Threshold flavours of the placed cells"
 
-Sign-off's power check simulated the bench's workload run (``test=workload``, (d|d) nuclear attraction over 256 charges) on the final netlist in func mode, with ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, and took the power at the typical corner (TT, 0.7 V) with extracted parasitics. Glitches are not counted. Each SRAM macro is counted at its Liberty power and the specification's budget, 4.0 mW for a 256x256 macro and 1.2 mW for a 256x64 macro, and each tile at the power of the tile's own whole run. Sign-off's drop figure did not change when its power came to include the tiles (1.29% with 63.3 mW in ``oei_top_signoff_4``), so the project's own analysis, which draws 25 mW through each tile's supply pins, stands beside it. Both draw their power through the bump points above, so a chip workload that draws more, or other bump positions, needs the drop analysed again.
+Sign-off's power check simulated the bench's workload run (``test=workload``, (d|d) nuclear attraction over 256 charges) on the final netlist in func mode, with ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, and took the power at the typical corner (TT, 0.7 V) with extracted parasitics. Glitches are not counted. Each SRAM macro is counted at its Liberty power and the specification's budget, 4.0 mW for a 256x256 macro and 1.2 mW for a 256x64 macro, and each tile at 9.23 mW, the largest tile of the power record on the top's workload. Sign-off's drop analysis draws each tile's current through the vias from the top's M7 straps into the tile's M6 supply pins (13.3 to 14.4 mA a tile on VDD, against the 13.19 mA of 9.23 mW). The worst drop lies at the SRAM macros at the west end, away from the tiles, so the figure did not move when the tiles' power was added; at the tiles it is 0.46 to 0.74%, to which the tile's own 0.27% adds. Both figures draw their power through the bump points above, so a chip workload that draws more, or other bump positions, needs the drop analysed again.
 
 Cell counts for the Vt mix leave out taps, fill and decaps. The top's share fell from 20.5% in run ``oei_top_final_7`` to 13.6%, and both levels are well inside the 28% limit. Leakage by flavour is in the power record: SLVT, 4.0% of the cells, gives 84% of the cells' leakage at TT.
 
@@ -265,8 +262,6 @@ These are the known weaknesses of the block as delivered, with the run or record
      - Shown by
    * - The top is at SIGNOFF OPEN, not signed off: every check passes but the n-well item of lvs, a tool row.
      - ``oei_top_signoff_5``
-   * - Sign-off's n-well item at the top counts the tiles' n-wells without their taps (2,562, every row pair of the fourteen tiles) and stays a tool row in ``signoff/pending``. It was tried again with sign-off 1.6d on 2026-12-23 and still counts 2,562. The project's n-well check (``scripts/well_taps.py``, ``make top-well-taps``) stands in. It finds that every n-well of the tile (183) and of the top's own rows (962) holds a tap's well tie, and it fails with the tile's taps deleted or their n-select cleared.
-     - ``oei_top_signoff_5``; Design review, R3-3
    * - The top's mutant checks are thin. Sign-off's own draw catches 27 of 30 and 14 of 20, exactly at the control bar. The draw of ``--seed 2`` catches 21 of 30, below the bar of 26, and its nine survivors are argued unreachable, unobservable or equivalent, with no test proposed. The draw of ``--seed 3`` catches 28 of 30 and 15 of 20.
      - the mutant record, on the bench with its directed jobs
    * - Setup is thin. Flat timing reads +28.0 ps at SS, at the load port's inputs (``u_load.tag_valid[1]``), and sign-off +17.1 ps. Hold at FF is +9.4 ps on ``u_result.res_data``. Both streams' budgets must be held by the chip as given.
