@@ -17,7 +17,7 @@ Results
 -------
 
 - Placement, clock tree and routing are those of ``oei_top_final_8``: the ``NETS`` and ``SPECIALNETS`` sections of ``final.def`` are byte-identical, and the four reports of ``make top-flat-timing`` are byte-identical to that run's. All 24 chains shift (``make top-scan-shift``).
-- The components differ in the taps and in the fill. The final stage's filler placement gives a gap the flavour of the cells beside it, so with RVT taps 116,044 fill and decap cells changed from LVT to RVT (fill and decap cells by flavour, LVT, RVT and SLVT: 150,840, 90,314 and 19,384 before, 34,796, 206,358 and 19,384 now). The decaps' leakage is counted in the power figures of the next sign-off run.
+- The components differ in the taps and in the fill. The final stage's filler placement gives a gap the flavour of the cells beside it, so with RVT taps 116,044 fill and decap cells changed from LVT to RVT (fill and decap cells by flavour, LVT, RVT and SLVT: 150,840, 90,314 and 19,384 before, 34,796, 206,358 and 19,384 now). Sign-off's leakage figure on the workload is unchanged by it (1.373 mW in ``oei_top_ir_1``, as in ``oei_top_signoff_5``).
 - ``signoff run signoff/oei_top.toml --only lvs --out build/signoff/oei_top_lvs_r41``: PASS, 7 of 7 items, 424 s. Its wells item reads "0 n-wells reach no tap", against 2,562 in ``oei_top_signoff_5`` on ``oei_top_final_8``.
 
 .. list-table::
