@@ -187,14 +187,14 @@ The fourth set came from reading release 1.0 (commit f483d50): the README, ``sig
      - Sign-off's wells item counted 2,562 n-wells of the top with no tap, every row pair of the fourteen tiles, and the pending row blamed the tool. The item knows a tap by the LEF class of the masters that the top's database instantiates. The top's rows used ``TAPCELL_ASAP7_75t_L``, the tile's ``TAPCELL_ASAP7_75t_R``, and no instance of the top used the tile's master, so the tile's taps were not taken as taps.
      - high
      - The top's rows take the tile's master (same class and size), and the top is rebuilt from its floorplan stage (run ``oei_top_final_9``: nets and timing unchanged, fill beside the taps now RVT). The pending row is removed, and ``scripts/well_taps.py`` and ``scripts/gds_cell_names.py``, which stood in for the item, are removed with their make targets.
-     - ``oei_top_lvs_1``: lvs passes 7 of 7 items, wells 0 (was 2,562); the whole runs of release 1.1
+     - ``oei_top_lvs_1``: lvs passes 7 of 7 items, wells 0 (was 2,562); ``oei_top_signoff_6`` and the top's release run of 1.1, both SIGNOFF PASS
    * - R4-2
      - Sign-off's drop analysis gave each tile the 5.11 mW of the tile's own bench, while the power record measures 9.2 mW a tile on the top's workload. Its drop figure stayed at 1.29% with and without the tiles' power, so it was not shown that it draws their current, and the project's own drop check stood beside it.
      - medium
      - The top's sign-off configuration gives each tile 9.23 mW, the largest of the fourteen in the power record of ``oei_top_final_8`` (``power.macro_mw``). ``scripts/records_ir.py`` reads sign-off's per-pin voltage and per-segment current files: each tile's current flows through the vias from the top's M7 straps into its M6 supply pins, and the worst drop lies at the SRAM macros, away from the tiles, which is why the figure did not move. ``make top-ir-final`` and its test are removed, since sign-off's analysis draws the tiles' current; the grid stage's own check keeps a test (``make top-ir-test``).
-     - IR_R42_COVER
+     - ``oei_top_ir_1`` and ``make records-ir`` on it; ``make records-ir-test`` (fails on a voltage file without a tile's terminal and on current files in which the tiles draw nothing); ``oei_top_signoff_6`` and the release run of the top (drop 1.287%, power 192.7 mW)
    * - R4-3
      - The packaged ``oei_top_func.sdc`` and ``oei_top_shift.sdc`` and the model SDCs sourced sign-off's SDC helper by its install path, so a chip team's timer stops at that line.
      - medium
      - The package holds plain SDC, one file for each mode and corner, written by ``flow/oei_top/handoff_sdc.tcl`` from the committed constraints: each budget names its reference register, and the reset bounds hold the mean arrival of that corner as a figure. The committed constraints, which the flow and sign-off read, are unchanged.
-     - ``make handoff-check-sdc`` (each file read alone, every port's setup and hold slack within 0.1 ps of the committed SDC's) and ``make handoff-check-sdc-test`` (fails with the ``source`` line kept and with one budget changed)
+     - ``make handoff-check-sdc`` on the clean build of release 1.1 (each file read alone, every port's setup and hold slack within 0.1 ps of the committed SDC's) and ``make handoff-check-sdc-test`` (fails with the ``source`` line kept and with one budget changed)

@@ -115,7 +115,7 @@ The model SDC is written from the committed SDC without ``set_driving_cell`` in 
      - 60.554 ps
      - 1490.955 ps, 10060.554 ps
 
-The figures are those of the full files of layout run ``oei_top_final_8`` (``make handoff HANDOFF_DIR=build/handoff_sdc``). They are the midpoints of the early and late arrival with the constraints' derates, and so lie above the nominal insertion delays.
+The figures are those of the full files of layout run ``oei_top_final_8`` (``make handoff HANDOFF_DIR=build/handoff_sdc``), and ``make handoff`` on ``oei_top_final_9`` in the clean build of release 1.1 gives the same. They are the midpoints of the early and late arrival with the constraints' derates, and so lie above the nominal insertion delays.
 
 Scan description
 ----------------
@@ -170,7 +170,7 @@ Each check is a make target, and each has a test target that spoils one input an
 
 ``make handoff-check`` runs the four checks and ``make handoff-test`` their tests.
 
-Flat timing reads the model's own constraints, without clock uncertainty, without paths between the clocks and without bounds set on ports, with every port against the ideal edge of its clock at the clock port. Setup and hold are taken with the derates, the delays without. Every model figure must then lie within 5 ps of the flat one, either way. The largest gap on the layout of run ``oei_top_final_8`` was 2.55 ps (2.9 ps on earlier layouts), from reading the model's tables at zero slew and 10 fF. The tolerance stays below the constraints' 8 ps hold uncertainty, so an error that the check lets pass is smaller than the margin that every hold path keeps. A model arc that flat timing does not have, or the reverse, fails the check, except at the ``scan_out`` ports named above.
+Flat timing reads the model's own constraints, without clock uncertainty, without paths between the clocks and without bounds set on ports, with every port against the ideal edge of its clock at the clock port. Setup and hold are taken with the derates, the delays without. Every model figure must then lie within 5 ps of the flat one, either way. The largest gap on the layouts of runs ``oei_top_final_8`` and ``oei_top_final_9`` was 2.55 ps (2.9 ps on earlier layouts), from reading the model's tables at zero slew and 10 fF. The tolerance stays below the constraints' 8 ps hold uncertainty, so an error that the check lets pass is smaller than the margin that every hold path keeps. A model arc that flat timing does not have, or the reverse, fails the check, except at the ``scan_out`` ports named above.
 
 An opening in an obstruction may reach at most 0.05 um beyond a pin, above the widest spacing of the pin layers.
 

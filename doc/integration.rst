@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side. It balances the block's clock against the neighbouring engines, times the block from its Liberty models and connects its supplies on M8 and M9. The layout figures on this page are from run ``oei_top_final_8``. Sign-off's figures are from its whole run ``oei_top_signoff_5`` on that layout, made for release 1.0 (record "Release 1.0").
+Spirula-OEI is delivered as one hardened top level, ``oei_top``, that contains its fourteen tiles and nine SRAM macros. The chip places four copies beside the two-electron engines, with the NoC router and the management block as neighbours on the west side. It balances the block's clock against the neighbouring engines, times the block from its Liberty models and connects its supplies on M8 and M9. The layout figures on this page are from run ``oei_top_final_8``, whose nets, timing and views the release layout ``oei_top_final_9`` repeats byte for byte; the two differ only in the flavour of taps and fill. Sign-off's figures are from the whole run ``oei_top_signoff_6`` of release 1.1, which gives the top SIGNOFF PASS (record "Release 1.1").
 
 Placement
 ---------
@@ -260,12 +260,10 @@ These are the known weaknesses of the block as delivered, with the run or record
 
    * - Item
      - Shown by
-   * - The top is at SIGNOFF OPEN, not signed off: every check passes but the n-well item of lvs, a tool row.
-     - ``oei_top_signoff_5``
    * - The top's mutant checks are thin. Sign-off's own draw catches 27 of 30 and 14 of 20, exactly at the control bar. The draw of ``--seed 2`` catches 21 of 30, below the bar of 26, and its nine survivors are argued unreachable, unobservable or equivalent, with no test proposed. The draw of ``--seed 3`` catches 28 of 30 and 15 of 20.
      - the mutant record, on the bench with its directed jobs
    * - Setup is thin. Flat timing reads +28.0 ps at SS, at the load port's inputs (``u_load.tag_valid[1]``), and sign-off +17.1 ps. Hold at FF is +9.4 ps on ``u_result.res_data``. Both streams' budgets must be held by the chip as given.
-     - ``oei_top_final_8``; ``oei_top_signoff_5``
+     - ``oei_top_final_8``; ``oei_top_signoff_6``
    * - The SRAM macros have only typical views. Their paths at SS and FF are timed on those views with twice the cell derate, so figures that rest on them are estimates.
      - the constraints of both modes
    * - Sign-off's Boys latency goal is judged on the model's figure (8 cycles), which the bench prints. Monitors in every tile measure 9 cycles for the uncontended lookups, against the limit of 10, but sign-off refuses a bench that binds into the design, so they run only in the project's own runs.

@@ -102,3 +102,5 @@ Reading sign-off's drop files
 The drop at a tile is the one that sign-off's voltage file gives for the tile's terminal. The tile's own drop, 0.27% in ``oei_tile_signoff_3``, comes on top, so the worst tile sees 0.74% + 0.27% = 1.01% on VDD, within the 3% that the specification allows in all.
 
 Since sign-off's analysis draws the tiles' current through the top's grid, the project's own drop check of the routed top (``make top-ir-final``) is removed. The check of the grid stage (``make top-ir``), which sizes the grid before placement with each tile at its 25 mW budget, stays, with ``make top-ir-test``, which must fail at a 0.5% limit.
+
+The whole run ``oei_top_signoff_6`` of release 1.1 (commit a8c5eca, clean build) gives the same figures: ``scripts/records_ir.py`` on its ir folder writes a record identical to this one, line for line, but for the run's name.

@@ -42,3 +42,9 @@ ci_1,both,ci,,,,,,,,41dfb0c,".ci/run in a clean clone with an empty HOME, THREAD
 oei_top_final_9,top,final,13.81,0,18.20,0,,7427,56778,uncommitted on f483d50,"oei_top_final_8 from its floorplan with the tile's tap master TAPCELL_ASAP7_75t_R in the top's rows; nets and special nets byte-identical, flat timing reports byte-identical (setup +28.0 ps, hold +33.6/+9.4 ps); 116,044 fill and decap cells now RVT"
 oei_top_lvs_1,top,signoff,,,,,,,,uncommitted on f483d50 (layout of oei_top_final_9),"signoff run --only lvs: PASS, 7 of 7 items, wells 0 n-wells without a tap (2,562 in oei_top_signoff_5), 424 s"
 oei_top_ir_1,top,signoff,,,,,,,,uncommitted on 6051db5 (layout of oei_top_final_9),"signoff run --only power,ir with power.macro_mw.oei_tile = 9.23 (power record of oei_top_final_8): power 192.7 mW (was 135.1), drop 1.287% VSS and 0.828% VDD at the SRAMs, unchanged; every tile draws 13.3 to 14.4 mA through its M6 pin vias (make records-ir)"
+oei_top_drc_final_9,top,signoff,,,,,0,,,bf6990c (layout of oei_top_final_9),"signoff run --only drc -j 4 in the work tree: 584 windows pass, no marker category that oei_top_final_8 did not have, 5,494 s"
+oei_tile_signoff_4,tile,signoff,40.3,,6.9,,0,6592,37213,a8c5eca (layout of oei_tile_final_8),"make signoff --record -j 10 in a clean clone with an empty HOME: SIGNOFF PASS, 27 checks passed; figures equal to oei_tile_signoff_3"
+oei_top_signoff_6,top,signoff,17.1,,17.8,,0,7427,56778,a8c5eca (layout of oei_top_final_9),"the same make signoff (5,826 s in all): SIGNOFF PASS, 30 checks passed, lvs among them; drc 584 windows clean; rebuilt 8 of 8; latency 522.5 ps, skew 54.6 ps, port skew 27.0 ps; IR 1.287%; power 192.7 mW (tiles at 9.23 mW); mutants 27/30 and 14/20; coverage 99.85%/99.86%; die 286,953 um2; runs/signoff.csv rewritten unchanged"
+oei_tile_release_2,tile,signoff,40.3,,6.9,,0,6592,37213,a8c5eca (layout of oei_tile_final_8),"signoff run --release -j 4 on the clean build: SIGNOFF PASS, 28 checks passed, 1,354 s"
+oei_top_release_2,top,signoff,17.1,,17.8,,0,7427,56778,a8c5eca (layout of oei_top_final_9),"signoff run --release -j 5 on the clean build: SIGNOFF PASS, 31 checks passed, record 22 of 22, 5,881 s"
+ci_2,both,ci,,,,,,,,a8c5eca,".ci/run in a clean clone with an empty HOME, THREADS=4: 9 of 9 targets passed in 765 s"
