@@ -30,7 +30,7 @@ RECORDS_WORKLOAD := +test=workload +period_ns=1.111
 RECORDS_POWER = python3 scripts/records_power.py --layout $(RECORDS_TOP) --workload "oei_top_tb $(RECORDS_WORKLOAD)" \
 	--limits signoff/oei_top.limits.toml --signoff runs/signoff.csv --instances $(RECORDS_DIR)/power_cells.tsv
 
-.PHONY: records records-test records-paths records-power records-ir records-ir-test
+.PHONY: records records-test records-paths records-power records-ir records-ir-test records-views records-views-test
 
 # sign-off's drop analysis of the top, read where the last whole run left it
 RECORDS_SIGNOFF ?= build/signoff/oei_top
@@ -143,3 +143,38 @@ records-test:
 	  echo "records_power passed a summary without the clock group"; exit 1; fi
 	grep "FAIL .*group 'clock' is missing" $(RECORDS_TEST)/power.log
 	@echo "every records script failed on its broken input"
+
+# whether each corner's timing view carries that corner's delays: the tile's views as the top's
+# sign-off reads them, and the top's packaged models as committed
+RECORDS_VIEWS = python3 scripts/records_views.py
+RECORDS_TILE_VIEW = $(RECORDS_TILE)/views/oei_tile_$(1).lib
+RECORDS_TOP_VIEW = views/oei_top/oei_top_$(1)_$(2).lib
+
+records-views:
+	@mkdir -p $(RECORDS_DIR)
+	$(RECORDS_VIEWS) --level oei_tile --slow $(call RECORDS_TILE_VIEW,slow) --typical $(call RECORDS_TILE_VIEW,typical) \
+	  --fast $(call RECORDS_TILE_VIEW,fast) --out $(RECORDS_DIR)/views_oei_tile.txt
+	for mode in func shift; do $(RECORDS_VIEWS) --level oei_top_$$mode --slow $(call RECORDS_TOP_VIEW,$${mode},slow) \
+	  --typical $(call RECORDS_TOP_VIEW,$${mode},typical) --fast $(call RECORDS_TOP_VIEW,$${mode},fast) \
+	  --out $(RECORDS_DIR)/views_oei_top_$$mode.txt || exit 1; done
+	cat $(RECORDS_DIR)/views_oei_tile.txt $(RECORDS_DIR)/views_oei_top_func.txt $(RECORDS_DIR)/views_oei_top_shift.txt \
+	  > $(RECORDS_DIR)/views.txt
+	@echo "views record written to $(RECORDS_DIR)/views.txt"
+
+# a fast view that carries the slow delays under the fast corner's header, as a session with
+# several corners loaded writes it, must fail; and so must the slow view given as the fast one
+records-views-test:
+	@mkdir -p $(RECORDS_TEST)
+	sed -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' -e 's/nom_temperature : 100.0;/nom_temperature : 0.0;/' \
+	  $(call RECORDS_TILE_VIEW,slow) > $(RECORDS_TEST)/slow_delays_fast_header.lib
+	grep -q "nom_voltage : 0.77;" $(RECORDS_TEST)/slow_delays_fast_header.lib
+	if $(RECORDS_VIEWS) --level test --slow $(call RECORDS_TILE_VIEW,slow) --typical $(call RECORDS_TILE_VIEW,typical) \
+	  --fast $(RECORDS_TEST)/slow_delays_fast_header.lib --out $(RECORDS_TEST)/views_slow_delays.txt \
+	  > $(RECORDS_TEST)/views_slow_delays.log 2>&1; then echo "records_views passed a fast view with slow delays"; exit 1; fi
+	grep "fault: pin .* from clk: late clock-to-output .* at typical is not above .* at fast" $(RECORDS_TEST)/views_slow_delays.log
+	if grep "written at" $(RECORDS_TEST)/views_slow_delays.log; then echo "the test view kept the slow header"; exit 1; fi
+	if $(RECORDS_VIEWS) --level test --slow $(call RECORDS_TILE_VIEW,slow) --typical $(call RECORDS_TILE_VIEW,typical) \
+	  --fast $(call RECORDS_TILE_VIEW,slow) --out $(RECORDS_TEST)/views_slow_as_fast.txt \
+	  > $(RECORDS_TEST)/views_slow_as_fast.log 2>&1; then echo "records_views passed the slow view as the fast one"; exit 1; fi
+	grep "fault: fast view .* is written at 0.63 V, not 0.77 V" $(RECORDS_TEST)/views_slow_as_fast.log
+	@echo "records_views failed on both broken inputs"

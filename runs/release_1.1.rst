@@ -193,6 +193,11 @@ Excerpt of the top's release run::
 
 ``signoff/pending`` is empty: no item is open at either level.
 
+After the release commit
+------------------------
+
+Only documents, run records and one record script followed the release commit. ``make records-views`` (``scripts/records_views.py``) reads the tile's views and the top's models at SS, TT and FF and shows that every clock arc is slower at each corner than at the next faster one, so no view carries the slow corner's delays (``runs/records_views.rst``). It builds nothing and changes no view.
+
 Open items
 ----------
 
