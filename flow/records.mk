@@ -178,3 +178,64 @@ records-views-test:
 	  > $(RECORDS_TEST)/views_slow_as_fast.log 2>&1; then echo "records_views passed the slow view as the fast one"; exit 1; fi
 	grep "fault: fast view .* is written at 0.63 V, not 0.77 V" $(RECORDS_TEST)/views_slow_as_fast.log
 	@echo "records_views failed on both broken inputs"
+
+# the tile's timing views against the routed tile's own timing, arc by arc at SS and FF. Each
+# session reads the kit's cells, the routed netlist and that corner's parasitics, never a view,
+# under the constraints the views were written with
+RECORDS_TILE_CHECK := $(RECORDS_DIR)/tile_views
+RECORDS_TILE_CORNERS := slow fast
+RECORDS_TILE_SDC := $(RECORDS_TILE_CHECK)/oei_tile_views.sdc
+RECORDS_TILE_VIEWS = python3 scripts/records_tile_views.py --tolerance $(HANDOFF_TOLERANCE)
+
+# records_tile_session CORNER FOLDER
+records_tile_session = RECORD_CORNER=$(1) RECORD_TILE_NETLIST=$(RECORDS_TILE)/views/oei_tile.v \
+	RECORD_TILE_SPEF=$(RECORDS_TILE)/views/oei_tile_$(1).spef RECORD_SDC=$(RECORDS_TILE_SDC) RECORD_REPORT=$(2)/timing_$(1).rpt \
+	$(call run_pnr,scripts/records_tile_views.tcl,$(2)/timing_$(1).log)
+
+.PHONY: records-tile-views records-tile-views-test
+
+records-tile-views:
+	@mkdir -p $(RECORDS_TILE_CHECK)
+	grep -v -E '^[[:space:]]*set_driving_cell' constraints/oei_tile_func.sdc > $(RECORDS_TILE_SDC)
+	for corner in $(RECORDS_TILE_CORNERS); do cmp $(RECORDS_TILE_SDC) $(RECORDS_TILE)/10_views_$$corner.sdc || \
+	  { echo "the $$corner view was written under other constraints"; exit 1; }; done
+	$(call records_tile_session,slow,$(RECORDS_TILE_CHECK))
+	$(call records_tile_session,fast,$(RECORDS_TILE_CHECK))
+	status=0; for corner in $(RECORDS_TILE_CORNERS); do $(RECORDS_TILE_VIEWS) --corner $$corner \
+	  --view $(call RECORDS_TILE_VIEW,$$corner) --timing $(RECORDS_TILE_CHECK)/timing_$$corner.rpt \
+	  --report $(RECORDS_TILE_CHECK)/check_$$corner.rpt || status=1; done; \
+	  cat $(foreach corner,$(RECORDS_TILE_CORNERS),$(RECORDS_TILE_CHECK)/check_$(corner).rpt) > $(RECORDS_DIR)/tile_views.txt; \
+	  exit $$status
+	@echo "tile views record written to $(RECORDS_DIR)/tile_views.txt"
+
+# a fast view whose early clock-to-output at red_data[95] is 8 ps too fast must fail, and so must
+# a timing report with a figure cut off, one without a hold figure, and one from a session that
+# read the tile's view
+RECORDS_TILE_TEST := $(RECORDS_TEST)/tile_views
+
+records-tile-views-test:
+	@mkdir -p $(RECORDS_TILE_TEST) $(RECORDS_TILE_CHECK)
+	grep -v -E '^[[:space:]]*set_driving_cell' constraints/oei_tile_func.sdc > $(RECORDS_TILE_SDC)
+	$(call records_tile_session,fast,$(RECORDS_TILE_TEST))
+	python3 scripts/records_tile_spoil.py $(call RECORDS_TILE_VIEW,fast) $(RECORDS_TILE_TEST)/oei_tile_fast.lib --pin 'red_data[95]' --faster 8
+	if $(RECORDS_TILE_VIEWS) --corner fast --view $(RECORDS_TILE_TEST)/oei_tile_fast.lib --timing $(RECORDS_TILE_TEST)/timing_fast.rpt \
+	  --report $(RECORDS_TILE_TEST)/faster.rpt > $(RECORDS_TILE_TEST)/faster.log 2>&1; then \
+	  echo "records_tile_views passed a view with a clock-to-output 8 ps too fast"; exit 1; fi
+	grep "fault: output_min red_data\[95\] from clk: view .* ps, routed tile .* ps, -[0-9.]* ps" $(RECORDS_TILE_TEST)/faster.log
+	test $$(grep -c "^fault:" $(RECORDS_TILE_TEST)/faster.rpt) -eq 1
+	sed -e '0,/^output_min /s/^\(output_min [^ ]* [^ ]*\) .*/\1/' $(RECORDS_TILE_TEST)/timing_fast.rpt > $(RECORDS_TILE_TEST)/cut.rpt
+	if $(RECORDS_TILE_VIEWS) --corner fast --view $(call RECORDS_TILE_VIEW,fast) --timing $(RECORDS_TILE_TEST)/cut.rpt \
+	  --report $(RECORDS_TILE_TEST)/cut_check.rpt > $(RECORDS_TILE_TEST)/cut.log 2>&1; then \
+	  echo "records_tile_views passed a timing report with a figure cut off"; exit 1; fi
+	grep "cut.rpt:[0-9]*: cannot read 'output_min .*'" $(RECORDS_TILE_TEST)/cut.log
+	python3 scripts/records_break.py drop-line --match "hold feed_addr[0] clk" $(RECORDS_TILE_TEST)/timing_fast.rpt $(RECORDS_TILE_TEST)/no_hold.rpt
+	if $(RECORDS_TILE_VIEWS) --corner fast --view $(call RECORDS_TILE_VIEW,fast) --timing $(RECORDS_TILE_TEST)/no_hold.rpt \
+	  --report $(RECORDS_TILE_TEST)/no_hold_check.rpt > $(RECORDS_TILE_TEST)/no_hold.log 2>&1; then \
+	  echo "records_tile_views passed a timing report without a hold figure"; exit 1; fi
+	grep "fault: hold feed_addr\[0\] from clk: view .* ps, no path in the routed tile" $(RECORDS_TILE_TEST)/no_hold.log
+	sed -e '0,/^library /s/^library .*/&\nlibrary oei_tile_fast/' $(RECORDS_TILE_TEST)/timing_fast.rpt > $(RECORDS_TILE_TEST)/own_view.rpt
+	if $(RECORDS_TILE_VIEWS) --corner fast --view $(call RECORDS_TILE_VIEW,fast) --timing $(RECORDS_TILE_TEST)/own_view.rpt \
+	  --report $(RECORDS_TILE_TEST)/own_view_check.rpt > $(RECORDS_TILE_TEST)/own_view.log 2>&1; then \
+	  echo "records_tile_views passed a session that read the tile's view"; exit 1; fi
+	grep "fault: the timing session read the tile's own view oei_tile_fast" $(RECORDS_TILE_TEST)/own_view.log
+	@echo "records_tile_views failed on all four broken inputs"

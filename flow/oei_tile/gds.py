@@ -74,8 +74,11 @@ def main():
     top = layout.cell(args.top)
     box = top.dbbox()
     print(f"gds: {args.top} {box.width():.3f} x {box.height():.3f} um, {len(list(top.each_inst()))} instances")
+    # without the time of writing in the library and cell headers, a rebuild gives the same checksum
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     for path in args.out:
-        layout.write(path)
+        layout.write(path, save)
         print(f"gds: wrote {path}")
     return 0
 

@@ -105,7 +105,10 @@ def main():
     if faults:
         sys.exit(1)
 
-    layout.write(args.out)
+    # without the time of writing in the library and cell headers, a rebuild gives the same checksum
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print("gds: %s, %d cells under %s" % (args.out, len(used), args.top))
 
 
