@@ -128,3 +128,20 @@ sim_bench_dump = $(call sim_bench,$(1),$(2),-vcd $(4) $(3),$(5))
 
 # the router's own step that plays a test's port dump through the loaded gates, for power
 POWER_ACTIVITY := tools/hooks/power_activity.tcl
+
+# the ECO's top, from the patched copy of the RTL, with the tile a black box and the released
+# floorplan for the wire estimates, as in the released top's second pass
+$(ECO_NETLIST): $(ECO_RTL_SUM) $(call content,tools/synth.tcl constraints/oei_top_func.sdc) $(TOP_SYNTH_VIEWS) $(TOP_SYNTH_DEF)
+	@mkdir -p $(@D)
+	SYNTH_BLACKBOX=oei_tile SYNTH_LEF="$(if $(TOP_SYNTH_VIEWS),$(TILE_VIEWS)/oei_tile.lef)" SYNTH_DEF="$(TOP_SYNTH_DEF)" \
+	  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(@D) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- \
+	  $$(python3 scripts/eco_design.py --tree $(ECO_SRC) --files) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	sh tools/hooks/synth_log.sh $(@D)/synth.log $(TOP_SYNTH_TIMING)
+
+# the four-state check after reset on the patched RTL, run in the patched tree
+eco-xprop-check: $(ECO_APPLIED)
+	@mkdir -p $(ECO_DIR)/xprop
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(d["files"] + ["tb/models/kit_cells.sv", "tb/oei_xprop_tb.sv"]))' > $(ECO_DIR)/xprop/files.f
+	cd $(ECO_SRC) && $(SIM) sim -f $(CURDIR)/$(ECO_DIR)/xprop/files.f --top oei_xprop_tb --seed 1 --timescale 1ns/1ps > $(CURDIR)/$(ECO_DIR)/xprop/run.log 2>&1 || { tail -5 $(CURDIR)/$(ECO_DIR)/xprop/run.log; exit 1; }
+	@tail -1 $(ECO_DIR)/xprop/run.log | grep -qx "BENCH PASS" || { tail -5 $(ECO_DIR)/xprop/run.log; exit 1; }
+	@echo "four-state check of the ECO's top passed"
