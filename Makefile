@@ -17,11 +17,20 @@ TILE_NETLIST := $(SYNTH_DIR)/oei_tile/oei_tile.v
 TOP_NETLIST := $(SYNTH_DIR)/oei_top/oei_top.v
 TILE_PLACED_DEF := $(TILE_DIR)/placed.def
 
+# the ECO's patched copy of the frozen tree and its synthesis
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_APPLIED := $(ECO_DIR)/applied
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL_SUM := $(ECO_DIR)/rtl.sha256
+ECO_NETLIST := $(ECO_DIR)/synth/oei_top.v
+
 # the top meets its clock only with the layout's repairs, so a miss at synthesis is only reported
 TOP_SYNTH_TIMING ?= report
 
 
 .PHONY: signoff xprop-check handoff
+.PHONY: signoff-function-eco
 .PHONY: all synth-tile synth-top tile-floorplan tile-global-place tile-place tile-check-final \
 	tile-equiv tile-equiv-routed \
 	check-floorplan check-floorplan-test signoff-function signoff-early-tile signoff-early-top ci ci-targets clean-tile
@@ -47,6 +56,8 @@ include tools/tools.mk
 -include flow/records.mk
 -include flow/bench.mk
 -include flow/handoff.mk
+-include flow/eco.mk
+-include flow/eco_bench.mk
 
 synth-tile: $(TILE_NETLIST)
 
@@ -79,6 +90,10 @@ signoff-function:
 	signoff run signoff/oei_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_tile_function
 	signoff run signoff/oei_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_top_function
 
+# the ECO's top, from its patched copy of the tree
+signoff-function-eco: $(ECO_APPLIED)
+	signoff run signoff/oei_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_top_eco_function
+
 signoff-early-tile: $(TILE_DIR)/3_global_place.odb
 	signoff run signoff/oei_tile.toml --early $(TILE_DIR)/3_global_place.def
 
@@ -86,12 +101,13 @@ signoff-early-top: $(TOP_NETLIST)
 	signoff run signoff/oei_top.toml --early $(TOP_NETLIST)
 
 CI_TARGETS := xprop-check check-floorplan-test tile-global-place tile-equiv check-floorplan signoff-early-tile \
-	synth-top signoff-early-top signoff-function
+	synth-top signoff-early-top signoff-function eco-xprop-check signoff-function-eco
 
 ci: $(CI_TARGETS)
 
-# every level from RTL to GDS, then sign-off and the project's own checks. The top's small
-# hand-off views are built first, since sign-off compares the committed ones with them
+# every level from RTL to GDS, then sign-off and the project's own checks, for the tile, the released
+# top and the ECO's top. Each top's small hand-off views are built first, since sign-off compares the
+# committed ones with them
 SIGNOFF_FLAGS ?=
 signoff: tile-views
 	signoff run signoff/oei_tile.toml $(SIGNOFF_FLAGS)
@@ -100,6 +116,10 @@ signoff: tile-views
 	signoff run signoff/oei_top.toml $(SIGNOFF_FLAGS)
 	python3 scripts/vt_share.py --def $(TOP_DIR)/final.def --max 28
 	$(MAKE) top-flat-timing top-scan-shift
+	$(MAKE) eco-xprop-check eco-gds eco-handoff-built
+	signoff run signoff/oei_top_eco.toml $(SIGNOFF_FLAGS)
+	python3 scripts/vt_share.py --def $(ECO_TOP_DIR)/final.def --max 28
+	$(MAKE) eco-flat-timing eco-scan-shift eco-bench-monitors
 
 ci-targets:
 	@echo $(CI_TARGETS)
