@@ -66,7 +66,15 @@ proc patch_net {ref} {
       if {$bterm eq "NULL"} {
         error "ECO patch: no port $name"
       }
-      return [$bterm getNet]
+      # an input port reaches logic through its buffer, so new loads go behind it
+      set net [$bterm getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          return [[$inst findITerm Y] getNet]
+        }
+      }
+      return $net
     }
   }
   error "ECO patch: unknown reference $ref"
