@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, and a fourth, from a reading of release 1.0, as R4-1 to R4-3. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, a fourth, from a reading of release 1.0, as R4-1 to R4-3, the review of the performance-counter ECO as E-1 to E-6, and a fifth set, from a reading of release 1.1, as R5-1 and R5-2. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -198,3 +198,73 @@ The fourth set came from reading release 1.0 (commit f483d50): the README, ``sig
      - medium
      - The package holds plain SDC, one file for each mode and corner, written by ``flow/oei_top/handoff_sdc.tcl`` from the committed constraints: each budget names its reference register, and the reset bounds hold the mean arrival of that corner as a figure. The committed constraints, which the flow and sign-off read, are unchanged.
      - ``make handoff-check-sdc`` on the clean build of release 1.1 (each file read alone, every port's setup and hold slack within 0.1 ps of the committed SDC's) and ``make handoff-check-sdc-test`` (fails with the ``source`` line kept and with one budget changed)
+
+Performance-counter ECO
+-----------------------
+
+These cases came from a review of the ECO's plan against the released specification and RTL, before the patch was written. The ECO's files are ``eco/perf_counters.patch``, ``flow/oei_top_eco/`` and ``signoff/oei_top_eco.toml``, and its layout run is ``oei_top_perf_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The APB side's registers, written at the done event and cleared by ``apb_rst_n``, would be clocked or scanned as ``clk`` flops. In a ``clk`` chain an ``apb_clk`` flop launches about 320 ps before its capture at FF, and the shift constraints repair no hold between the clocks.
+     - high
+     - The five registers are ``apb_clk`` flops behind their own clock gate, and the ECO's clock stage hangs that gate on the ``apb_clk`` tree and stitches the 144 flops into chain 23. The ``clk`` counters, the held copy and the server's ages join a ``clk`` chain (``flow/oei_top_eco/clock.tcl``).
+     - ``make eco-scan-shift`` (every chain of the ECO's netlist shifts its pattern); the ECO's sign-off run, crossings check
+   * - E-2
+     - The tiles execute a job's opening (``SETW``, ``CLR``, two ``LANEOFF``) under the previous job's lane enables, while the model starts every job with clear lanes, so after a job that leaves lanes set the next job counts three micro-ops more in the tiles than in the model.
+     - medium
+     - The count leaves the opening out, in the specification (Performance counters), the RTL (``oei_perf``), the model (``model/perf.py``, which raises an error if its opening counts anything) and the tile monitors.
+     - ``test=operators``: ``ov_ss`` is followed by ``ov_pd`` with other lane enables, and both are compared with the model and the monitors (245 opening micro-ops under set lanes in that run, ``PERF_UOPS`` equal to the model)
+   * - E-3
+     - The specification's constants and the model counted a lookup to the last beat in the tile's input register (8 cycles), the monitors to the landing buffer's write (9).
+     - medium
+     - One end point, the landing buffer's write: the specification (Spine pipeline, Boys lookup), the model and the generator give 9. The server measures each lookup's wait and adds the fixed 9, and the monitors compare every lookup at the tile with the server's figure.
+     - every job's ``PERF_BOYS_LATENCY`` against the model and the monitors; ``make eco-bench-monitors-test`` (``+latency_offset=1`` fails)
+   * - E-4
+     - The model's cycle figure (last read-out plus 11) ended before the reduction's six registered stages, so a counter of the real span would differ from it on every job.
+     - medium
+     - One throughput span, from the job's ``SETW`` in the sequencer's output register to the write of its last element, both counted. The model's figure is last read-out plus 14, which equals the RTL's span on every job compared (53,520 cycles on the workload).
+     - every job's ``PERF_CYCLES`` against the model; ``make eco-bench-monitors-test`` (``+model_offset=0`` fails)
+   * - E-5
+     - Committing the ECO's views over ``views/oei_top/`` would break the released top's ``[[rebuilt]]`` check.
+     - medium
+     - The ECO's views are built into ``build/handoff_eco`` and committed in ``views/oei_top_eco/``, compared by the ECO's own configuration. ``views/oei_top/`` stays release 1.1's.
+     - the ECO's sign-off run (``[[rebuilt]]`` entries)
+   * - E-6
+     - About 340 to 450 new flops were expected, 16-bit lookup fields would saturate on 28 pairs of the (d|d) workload, and the crossings entry did not name the new held bits.
+     - low
+     - Synthesis of the patch gives 605 new flops (14 ages of 8 bits and the 28 lane copies come on top of the plan's count) and 5 clock gates, 2,613 cells in all, and the ECO's goal on cells added is twice that. Lookups and waits have 32 bits each. The crossings entry names ``u_cdc_core.done_perf``.
+     - ``build/eco/cones.rpt``; the ECO's sign-off run (goal ``cells_added``, crossings)
+
+Fifth set of cases
+------------------
+
+The fifth set came from reading release 1.1 (commit a8c5eca).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The tile's timing views are compared only with each other (``runs/records_views.rst``), so an arc that is optimistic at FF against the routed tile's own timing would hide a hold miss at the top.
+     - medium
+     - ``make records-tile-views`` times the routed tile's netlist with its extracted parasitics in a session of its own for SS and for FF, which reads no view, and compares every arc of the views with it within the hand-off tolerance of 5 ps.
+     - ``runs/records_tile_views.rst`` (992 arcs a corner, 0.62 ps at most); ``make records-tile-views-test`` (fails on a fast view with one clock-to-output 8 ps too fast)
+   * - R5-2
+     - The GDS carried the time it was written, so two builds of one layout had different checksums and the hand-off manifest could not identify a layout.
+     - low
+     - Both GDS writers leave out the time stamps (the writer's option), so a rebuild gives the same checksum. The router writes no GDS in this flow, and the hand-off copies the file as it is.
+     - ``runs/records_gds.rst`` (two builds each of the tile's and the top's GDS, equal checksums)

@@ -266,7 +266,7 @@ These are the known weaknesses of the block as delivered, with the run or record
      - ``oei_top_final_8``; ``oei_top_signoff_6``
    * - The SRAM macros have only typical views. Their paths at SS and FF are timed on those views with twice the cell derate, so figures that rest on them are estimates.
      - the constraints of both modes
-   * - Sign-off's Boys latency goal is judged on the model's figure (8 cycles), which the bench prints. Monitors in every tile measure 9 cycles for the uncontended lookups, against the limit of 10, but sign-off refuses a bench that binds into the design, so they run only in the project's own runs.
+   * - Sign-off's Boys latency goal is judged on the model's figure (8 cycles), which the bench prints. Monitors in every tile measure 9 cycles for the uncontended lookups, against the limit of 10, but sign-off refuses a bench that binds into the design, so they run only in the project's own runs. This holds for release 1.1's top. The ECO's top reports the figure in ``PERF_BOYS_LATENCY``, and its sign-off bench reads 9 there.
      - record "Top bench, measured Boys latency and throughput"; Design review, R3-1
    * - The pair tables and charge buffers pass a 2:1 buffer select and the sequencer's feed select before the feed register, against the plan's rule that every macro output is registered before logic. The path meets the clock in the routed top.
      - flat timing of ``oei_top_final_8``
