@@ -196,7 +196,17 @@ foreach inst [$block getInsts] {
     if {![dict exists $flops $root]} {
       error "ECO clock: [$inst getName] is clocked by '$root'"
     }
-    set net [lindex [nearest $inst [dict get $flops $root]] 2]
+    # the nearest released flop's scan enable that has room left, since func mode's constant
+    # hides these nets from design repair
+    set free {}
+    foreach entry [dict get $flops $root] {
+      set enable [lindex $entry 2]
+      if {![info exists enable_added($enable)] || $enable_added($enable) < $eco_enable_loads} {
+        lappend free $entry
+      }
+    }
+    set net [lindex [nearest $inst $free] 2]
+    incr enable_added($net)
     set iterm [$inst findITerm SE]
     $iterm disconnect
     $iterm connect $net
@@ -391,11 +401,8 @@ foreach inst [$block getInsts] {
 }
 set touched_nets [lmap net $touched_nets {expr {[string match *dbNet* $net] ? [$net getName] : $net}}]
 
-# trees under the new gates, with the released tree's buffers
-set_propagated_clock [all_clocks]
-clock_tree_synthesis -clk_nets [lmap net $new_gated_nets {$net getName}] -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# the new buffers legalize with every released cell held
+# trees under the new gates, with the released tree's buffers. Every released cell is held first,
+# because the tree builder legalizes its buffers and moved two released cells when they were free
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
@@ -403,6 +410,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set_propagated_clock [all_clocks]
+clock_tree_synthesis -clk_nets [lmap net $new_gated_nets {$net getName}] -buf_list $clock_buffers -max_skew $clock_max_skew
 detailed_placement -max_displacement $eco_max_displacement
 dict for {inst status} $held {
   $inst setPlacementStatus $status

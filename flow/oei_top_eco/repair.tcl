@@ -60,6 +60,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# released cells are held through the repairs too, whose buffers legalize beside them
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]]} {
+    dict set held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -73,13 +81,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 unset_dont_touch [get_cells $old_cells]
 unset_dont_touch [get_nets $old_nets]
 
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    dict set held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement -max_displacement $eco_max_displacement
 dict for {inst status} $held {
   $inst setPlacementStatus $status

@@ -59,7 +59,7 @@ foreach net [dict keys $nets] {
 puts "ECO route: $rerouted nets routed again"
 global_route -end_incremental
 
-repair_antennas -ratio_margin $antenna_margin
+# released cells are held before the diodes go in, since their legalizing may move neighbours
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]]} {
@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+repair_antennas -ratio_margin $antenna_margin
 detailed_placement -max_displacement $eco_max_displacement
 dict for {inst status} $held {
   $inst setPlacementStatus $status

@@ -17,3 +17,5 @@ set eco_port_hold_lead 5
 set eco_leaf_choices 4
 # new loads on one ungated leaf of the released tree, at most
 set eco_leaf_loads 6
+# new loads on one released scan-enable net, at most
+set eco_enable_loads 6
