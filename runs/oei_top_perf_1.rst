@@ -104,7 +104,21 @@ The whole run ``signoff run signoff/oei_top_eco.toml --record -j 10`` on this la
    * - nets rerouted
      - 6,904
 
-Its electrical check failed on 11 APB input ports, whose new loads the patch stage had joined to the port's own net, ahead of the released input buffer. The patch stage now joins them behind that buffer. Laid out again with that change alone (run ``oei_top_perf_2``, ``make ECO_TOP_DIR=build/oei_top_eco_2``), the flow's final stage reads +12.0 ps of setup and +44.6 ps of hold, and the ages' insertion delay 655 ps; sign-off has not run on that layout.
+Its electrical check failed on 11 APB input ports, whose new loads the patch stage had joined to the port's own net, ahead of the released input buffer. The checks after it were run on two more layouts, each built by ``make eco-gds`` with ``ECO_TOP_DIR`` set to its own folder. Each was checked with ``--only electrical,frozen,slack``, through a copy of the configuration that points at that folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off (``--only``)
+   * - ``oei_top_perf_2`` (5f4202a)
+     - new loads of an input port join behind its released buffer
+     - frozen: 2 released cells moved (0.05 and 0.11 um), by the legalizing inside the tree builder, the diodes or the repairs, which ran before the released cells were held; electrical: port buffers pass, 37 scan-enable pins of the new APB registers at 380 ps against 320 ps; slack passes (+23.4 ps setup, +15.8 ps hold)
+   * - ``oei_top_perf_3`` (2991a99)
+     - released cells held before every step that places; at most six new loads on each released scan-enable net
+     - frozen, electrical and slack pass (+23.4 ps setup, +17.3 ps hold); the items that failed are only the two pending rows, which nothing fails under any more, so they are taken out of ``signoff/pending``
+
 
 Scan
 ----
@@ -113,5 +127,7 @@ Scan
 
 Not checked here
 ----------------
+
+No whole sign-off run has been made on ``oei_top_perf_3``, the layout that the committed flow builds. The whole run on ``oei_top_perf_1`` had not reached its DRC, levels, goals and record checks when this record was written.
 
 The hand-off checks of the ECO's views against flat timing (``make eco-handoff-check``) were not run. The mutant and gate-simulation checks come from sign-off's run, recorded in ``runs/signoff.csv``.

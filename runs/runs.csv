@@ -49,6 +49,8 @@ oei_tile_release_2,tile,signoff,40.3,,6.9,,0,6592,37213,a8c5eca (layout of oei_t
 oei_top_release_2,top,signoff,17.1,,17.8,,0,7427,56778,a8c5eca (layout of oei_top_final_9),"signoff run --release -j 5 on the clean build: SIGNOFF PASS, 31 checks passed, record 22 of 22, 5,881 s"
 ci_2,both,ci,,,,,,,,a8c5eca,".ci/run in a clean clone with an empty HOME, THREADS=4: 9 of 9 targets passed in 765 s"
 oei_top_perf_1,top,eco,0.5,0,2.6,0,0,,59882,59490eb,"performance-counter ECO on oei_top_final_9 by make eco-gds; flat timing of both levels, hold at FF; clk insertion 522.0 to 642.3 ps and skew 120.3 ps at SS (the Boys server's 112 ages), runs/oei_top_perf_1.rst"
-oei_top_perf_2,top,eco,12.0,0,44.6,0,0,,,5f4202a,"oei_top_perf_1 with the patch stage's new loads of input ports joined behind their buffers (make ECO_TOP_DIR=build/oei_top_eco_2); the flow's final-stage figures; ages up to 655 ps; sign-off not run"
+oei_top_perf_2,top,eco,23.4,0,15.8,0,0,,,5f4202a,"oei_top_perf_1 with the patch stage's new loads of input ports joined behind their buffers (make ECO_TOP_DIR=build/oei_top_eco_2); signoff --only electrical,frozen,slack: slack passes, frozen 2 released cells moved, 37 scan-enable slews over; ages up to 655 ps"
 oei_top_eco_frozen_1,top,signoff,,,,,,,,5f4202a with signoff/oei_top_eco.toml as committed after it (layout of oei_top_perf_1),"signoff run --only frozen with the released DEF as start and the 245 swept gates listed: PASS 6 of 6; cells added 3,349, removed 245, resized 0, moved 0, nets rerouted 6,904"
 ci_3,both,ci,,,,,,,,59490eb,".ci/run in a clean clone with an empty HOME, THREADS=4, beside a sign-off run at -j 10 and a layout run: 11 of 11 targets passed in 27.6 minutes (signoff-function-eco 610 s)"
+oei_top_perf_3,top,eco,23.4,0,17.3,0,,,,2991a99,"make eco-gds with ECO_TOP_DIR=build/oei_top_eco_4, released cells held before every placing step and at most six new scan-enable loads a released net; signoff --only electrical,frozen,slack: all items pass (setup and hold are sign-off's); flow's final stage: clk insertion 521 to 650 ps, skew 130 ps"
+oei_top_eco_signoff_1,top,signoff,,,,,,,,59490eb (layout of oei_top_perf_1),"whole run --record -j 10, not finished at landing: 26 checks passed, antenna N/A, frozen ERROR (start .odb unreadable), electrical FAIL (11 port buffers); drc, levels, goals, record not reached"
