@@ -39,6 +39,40 @@ proc nearest {inst candidates} {
   return $best
 }
 
+# a gate named in eco_early_gates moves to the middle of its registers and takes the nearest
+# tile-column tap
+proc early_tap {block inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "ECO clock: [$inst getName] drives no register"
+  }
+  $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[string match $::eco_early_taps [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend taps [list [$iterm getInst] $net]
+        }
+      }
+    }
+  }
+  if {[llength $taps] == 0} {
+    error "ECO clock: no net matches $::eco_early_taps"
+  }
+  return [nearest $inst $taps]
+}
+
 # released clock gates and flops of each clock, the flops only where no gate drives their net
 set gates {}
 set flops {}
@@ -138,6 +172,9 @@ foreach entry $clock_pins {
     }
     set net [lindex [lsort -integer -index 1 [lmap leaf_net $choices {list $leaf_net [llength [$leaf_net getITerms]]}]] 0 0]
     set source [list [lindex $leaves 0 0] $net]
+  } elseif {$is_gate && [lsearch -exact $eco_early_gates $name] >= 0} {
+    set source [early_tap $block $inst]
+    set net [lindex $source 1]
   } elseif {$is_gate && [dict exists $gates $root]} {
     set source [nearest $inst [dict get $gates $root]]
     set net [lindex $source 1]
@@ -388,7 +425,9 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm CLK]
   set root [clock_root $iterm]
-  if {[dict exists $gates $root]} {
+  if {[lsearch -exact $eco_early_gates [$inst getName]] >= 0} {
+    set source [early_tap $block $inst]
+  } elseif {[dict exists $gates $root]} {
     set source [nearest $inst [dict get $gates $root]]
   } else {
     set source [nearest $inst [lsearch -all -inline -index 3 [dict get $flops $root] 0]]
@@ -412,6 +451,26 @@ foreach inst [$block getInsts] {
 }
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [lmap net $new_gated_nets {$net getName}] -buf_list $clock_buffers -max_skew $clock_max_skew
+# a gate on an early tap waits behind the released trunk's pad buffers, which stand beside it
+foreach name $eco_early_gates {
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  for {set k 0} {$k < $eco_early_pads} {incr k} {
+    insert_buffer -buffer_cell $clock_pad_buffer -load_pins $name/CLK -location [list [um [expr {int($x)}]] [um [expr {int($y)}]]] \
+      -buffer_name eco_clk_pad -net_name eco_clk_pad_net
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for {set k 0} {$k < $eco_early_pads} {incr k} {
+    lappend touched_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set net [[$pad findITerm A] getNet]
+  }
+  puts "ECO clock: $name waits behind $eco_early_pads pads on [$net getName]"
+}
 detailed_placement -max_displacement $eco_max_displacement
 dict for {inst status} $held {
   $inst setPlacementStatus $status
