@@ -172,7 +172,7 @@ foreach entry $clock_pins {
     }
     set net [lindex [lsort -integer -index 1 [lmap leaf_net $choices {list $leaf_net [llength [$leaf_net getITerms]]}]] 0 0]
     set source [list [lindex $leaves 0 0] $net]
-  } elseif {$is_gate && [lsearch -exact $eco_early_gates $name] >= 0} {
+  } elseif {$is_gate && [dict exists $eco_early_gates $name]} {
     set source [early_tap $block $inst]
     set net [lindex $source 1]
   } elseif {$is_gate && [dict exists $gates $root]} {
@@ -425,7 +425,7 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm CLK]
   set root [clock_root $iterm]
-  if {[lsearch -exact $eco_early_gates [$inst getName]] >= 0} {
+  if {[dict exists $eco_early_gates [$inst getName]]} {
     set source [early_tap $block $inst]
   } elseif {[dict exists $gates $root]} {
     set source [nearest $inst [dict get $gates $root]]
@@ -452,15 +452,15 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 clock_tree_synthesis -clk_nets [lmap net $new_gated_nets {$net getName}] -buf_list $clock_buffers -max_skew $clock_max_skew
 # a gate on an early tap waits behind the released trunk's pad buffers, which stand beside it
-foreach name $eco_early_gates {
+dict for {name pads} $eco_early_gates {
   set inst [$block findInst $name]
   lassign [center $inst] x y
-  for {set k 0} {$k < $eco_early_pads} {incr k} {
+  for {set k 0} {$k < $pads} {incr k} {
     insert_buffer -buffer_cell $clock_pad_buffer -load_pins $name/CLK -location [list [um [expr {int($x)}]] [um [expr {int($y)}]]] \
       -buffer_name eco_clk_pad -net_name eco_clk_pad_net
   }
   set net [[$inst findITerm CLK] getNet]
-  for {set k 0} {$k < $eco_early_pads} {incr k} {
+  for {set k 0} {$k < $pads} {incr k} {
     lappend touched_nets [$net getName]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -469,7 +469,7 @@ foreach name $eco_early_gates {
     }
     set net [[$pad findITerm A] getNet]
   }
-  puts "ECO clock: $name waits behind $eco_early_pads pads on [$net getName]"
+  puts "ECO clock: $name waits behind $pads pads on [$net getName]"
 }
 detailed_placement -max_displacement $eco_max_displacement
 dict for {inst status} $held {

@@ -123,32 +123,64 @@ foreach line $lines {
 }
 puts "ECO patch: [llength $added] cells and [llength [dict keys $new_nets]] nets added"
 
-# each changed output port takes its new driver, and its old logic is left without loads
+# each changed output port keeps its released output buffer beside the pin, whose input takes the
+# new cone's last gate, and the old logic is left without loads. Driven straight from the new cone,
+# the port wires ran up to 30 um from gates that the repair could not move, and the hand-off model,
+# which counts the pin's load alone, read those outputs 7 to 11 ps early against flat timing
 set orphans {}
+set kept_buffers 0
 foreach entry $drives {
   lassign $entry port ref
   set port_net [[$block findBTerm $port] getNet]
+  set driver ""
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      $iterm disconnect
-      lappend orphans $inst
+      set driver $iterm
     }
   }
-  # the new cone's last gate moves onto the port's net
   set source [patch_net $ref]
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-  }
-  if {[llength [$source getITerms]] == 0} {
-    odb::dbNet_destroy $source
-  } else {
+  if {[llength [$source getITerms]] != 1} {
     error "ECO patch: the new driver of $port has other loads"
   }
+  set buffer ""
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [llength $inputs] == 1} {
+      set buffer [lindex $inputs 0]
+    }
+  }
+  if {$buffer ne ""} {
+    set old_net [$buffer getNet]
+    $buffer disconnect
+    $buffer connect $source
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend orphans [$iterm getInst]
+      }
+    }
+    incr kept_buffers
+  } else {
+    # no released buffer: the new cone's last gate moves onto the port's net
+    if {$driver ne ""} {
+      lappend orphans [$driver getInst]
+      $driver disconnect
+    }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $port_net
+      }
+    }
+    odb::dbNet_destroy $source
+  }
 }
+puts "ECO patch: $kept_buffers of the ports keep their released output buffer"
 puts "ECO patch: [llength $drives] ports driven anew"
 
 # gates whose outputs drive nothing are swept, back through their fan-in, never a register or macro

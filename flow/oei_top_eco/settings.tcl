@@ -8,16 +8,16 @@ set eco_max_displacement {200 40}
 # registers of a new clock gate, at most, before it is cloned. Cloned gates hang on taps far from
 # their registers, so the tree builder serves every new gate here
 set eco_gate_sinks 400
-# new gates whose trees spread along the spine: each moves to the middle of its registers and takes
-# the nearest tile-column tap, which the trunk reaches about 130 ps before the released gates' taps,
-# so that the tree under it ends with the released flops. On the released gates' taps the Boys
-# server's ages ended 50 ps over the specification's insertion limit (run oei_top_perf_1)
-set eco_early_gates {u_boys_server.u_age_gate.u_cell}
+# new gates whose trees spread along the spine, each with the count of pad buffers of the released
+# trunk that it waits behind: each moves to the middle of its registers and takes the nearest
+# tile-column tap, which the trunk reaches about 130 ps before the released gates' taps, so that
+# the tree under it ends with the released flops. On the released gates' taps the Boys server's
+# ages ended 50 ps over the specification's insertion limit (run oei_top_perf_1), and the counters
+# 1 ps under it (run oei_top_perf_6). On the tile tap with no pads, the ages came at 478 to 487 ps
+# at SS against the released registers' 528 to 583 (run oei_top_perf_4), so pads of about 25 ps
+# bring them to the middle of that range: three for the ages, two for the counters' larger tree
+set eco_early_gates {u_boys_server.u_age_gate.u_cell 3 u_perf.u_perf_gate.u_cell 2}
 set eco_early_taps clk_tap_net_tile*
-# pad buffers of the released trunk ahead of each such gate. On the tile tap with none, the ages
-# came at 478 to 487 ps at SS against the released registers' 528 to 583 (run oei_top_perf_4), so
-# three pads of about 25 ps bring them to the middle of that range
-set eco_early_pads 3
 
 # repair and routing
 set eco_hold_margin 8
