@@ -117,7 +117,7 @@ $(ECO_TOP_DIR)/reports/scan_shift.rpt: $(call content,scripts/scan_shift) $(ECO_
 
 # hand-off views of the ECO's top in their own folders, so that the released top's stay as they are
 ECO_HANDOFF = HANDOFF_LAYOUT=$(ECO_TOP_DIR) HANDOFF_DIR=build/handoff_eco HANDOFF_VIEWS=views/oei_top_eco \
-	HANDOFF_SIGNOFF=build/signoff/oei_top_eco
+	HANDOFF_SIGNOFF=build/signoff/oei_top_eco HANDOFF_CONFIG=signoff/oei_top_eco.toml
 
 eco-handoff-built eco-handoff-views eco-handoff-check eco-handoff-test:
 	$(MAKE) $(ECO_HANDOFF) $(patsubst eco-%,%,$@)

@@ -6,6 +6,8 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?=
 HANDOFF_VIEWS ?= views/oei_top
 HANDOFF_SIGNOFF ?= build/signoff/oei_top
+# the configuration whose whole run the files check reads
+HANDOFF_CONFIG ?= signoff/oei_top.toml
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -188,7 +190,7 @@ handoff-check-abstract-test: $(HANDOFF_DIR)/oei_top.lef $(HANDOFF_DIR)/oei_top.d
 	grep "fault: no obstruction on M5" $(HANDOFF_DIR)/tests/abstract.rpt
 
 # package against what sign-off judged in its last whole run of the top
-HANDOFF_FILES_CHECK = python3 scripts/handoff_files_check.py --config signoff/oei_top.toml --signoff $(HANDOFF_SIGNOFF) \
+HANDOFF_FILES_CHECK = python3 scripts/handoff_files_check.py --config $(HANDOFF_CONFIG) --signoff $(HANDOFF_SIGNOFF) \
 	--layout $(HANDOFF_LAYOUT) --block $(HANDOFF_TILE_VIEWS)/oei_tile.v --def $(HANDOFF_DIR)/oei_top.def \
 	--gds $(HANDOFF_DIR)/oei_top.gds $(foreach sdc,$(HANDOFF_SDCS),--sdc $(sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/oei_top_$(corner).spef) \
