@@ -124,46 +124,40 @@ built = "build/handoff_eco/oei_top_scan.json"
 # router writes
 start = "build/oei_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# the released read mux and error response that the patch sweeps, as its patch stage lists them
+# the released read mux and error response that the patch sweeps, ahead of the ports' output buffers, as its patch stage lists them
 # (build/oei_top_eco/reports/swept.txt)
 except = [
-  "output133157", "output133158", "output133159", "output133160", "output133161", "output133162",
-  "output133163", "output133164", "output133165", "output133166", "output133167", "output133168",
-  "output133169", "output133170", "output133171", "output133172", "output133173", "output133174",
-  "output133175", "output133176", "output133177", "output133178", "output133179", "output133180",
-  "output133181", "output133182", "output133183", "output133184", "output133185", "output133186",
-  "output133187", "output133188", "output133190", "load_slew150748", "load_slew150721",
-  "load_slew150722", "load_slew150723", "load_slew150724", "load_slew150725", "load_slew150726",
-  "_30999_", "load_slew150771", "_31007_", "_31011_", "load_slew150727", "load_slew150822",
-  "_31020_", "_31024_", "_31028_", "_31032_", "load_slew150772", "_31040_", "load_slew150773",
-  "load_slew150749", "load_slew150750", "load_slew150728", "load_slew150751", "load_slew150752",
-  "load_slew150729", "load_slew150730", "load_slew150731", "load_slew150753", "load_slew150732",
-  "load_slew150733", "load_slew150734", "load_slew150735", "_30897_", "_30966_", "_30971_",
-  "_30976_", "_30981_", "remap156639", "_30989_", "remap156641", "_31003_", "_31006_", "_31010_",
-  "_30910_", "_31016_", "_31019_", "rebuffer156385", "_31027_", "_31031_", "_31036_", "_31039_",
-  "_31044_", "_31047_", "_31050_", "_30917_", "_31053_", "_31056_", "_30924_", "_30931_",
-  "_30937_", "_30944_", "_30951_", "_30956_", "_30961_", "_31274_", "_30896_", "_30964_",
-  "_30965_", "_30969_", "_30970_", "_30974_", "_30975_", "_30979_", "_30980_", "_30984_",
-  "remap156638", "_30988_", "_30993_", "remap156640", "_31002_", "_31004_", "_31005_", "_31008_",
-  "_31009_", "_30905_", "_30909_", "_31015_", "_31017_", "_31018_", "_31023_", "_31025_",
-  "_31026_", "_31029_", "_31030_", "_31035_", "_31037_", "_31038_", "_31043_", "_31045_",
-  "_31046_", "_31048_", "_31049_", "_30913_", "_30916_", "_31051_", "_31052_", "_31054_",
-  "_31055_", "_30920_", "_30923_", "_30929_", "_30930_", "_30932_", "_30936_", "_30943_",
-  "remap156625", "_30947_", "_30950_", "_30954_", "_30955_", "_30959_", "_30960_", "_31189_",
-  "_31188_", "_31273_", "_30883_", "_30895_", "_30962_", "_30963_", "_30948_", "_30949_",
-  "_30967_", "_30968_", "_30972_", "_30973_", "_30977_", "_30978_", "_30982_", "_30983_",
-  "_30986_", "_30987_", "_30997_", "_31000_", "_31001_", "_30903_", "_30904_", "_30906_",
-  "_30907_", "_30908_", "_31014_", "_31021_", "_31022_", "_31033_", "_31034_", "_31041_",
-  "_31042_", "_30995_", "_30990_", "_30911_", "_30912_", "_30914_", "_30915_", "_30918_",
-  "_30919_", "_30921_", "_30922_", "_30927_", "_30928_", "_30925_", "_30926_", "_30863_",
-  "_30935_", "_30894_", "_30939_", "_30942_", "_30892_", "remap156624", "_30945_", "_30946_",
-  "_30952_", "_30953_", "_30957_", "_30958_", "_31187_", "_30875_", "_30882_", "_30888_",
-  "_30891_", "_30872_", "_30880_", "_31012_", "_31013_", "remap156626", "_30992_", "_30938_",
-  "_30994_", "_30996_", "_30899_", "_30862_", "_30933_", "_30934_", "_30884_", "_30940_",
-  "_30941_", "_30889_", "_30890_", "_30871_", "rebuffer155851", "_30855_", "rebuffer158565",
-  "_30854_"
+  "load_slew150748", "load_slew150721", "load_slew150722", "load_slew150723", "load_slew150724",
+  "load_slew150725", "load_slew150726", "_30999_", "load_slew150771", "_31007_", "_31011_",
+  "load_slew150727", "load_slew150822", "_31020_", "_31024_", "_31028_", "_31032_",
+  "load_slew150772", "_31040_", "load_slew150773", "load_slew150749", "load_slew150750",
+  "load_slew150728", "load_slew150751", "load_slew150752", "load_slew150729", "load_slew150730",
+  "load_slew150731", "load_slew150753", "load_slew150732", "load_slew150733", "load_slew150734",
+  "load_slew150735", "_30897_", "_30966_", "_30971_", "_30976_", "_30981_", "remap156639",
+  "_30989_", "remap156641", "_31003_", "_31006_", "_31010_", "_30910_", "_31016_", "_31019_",
+  "rebuffer156385", "_31027_", "_31031_", "_31036_", "_31039_", "_31044_", "_31047_", "_31050_",
+  "_30917_", "_31053_", "_31056_", "_30924_", "_30931_", "_30937_", "_30944_", "_30951_",
+  "_30956_", "_30961_", "_31274_", "_30896_", "_30964_", "_30965_", "_30969_", "_30970_",
+  "_30974_", "_30975_", "_30979_", "_30980_", "_30984_", "remap156638", "_30988_", "_30993_",
+  "remap156640", "_31002_", "_31004_", "_31005_", "_31008_", "_31009_", "_30905_", "_30909_",
+  "_31015_", "_31017_", "_31018_", "_31023_", "_31025_", "_31026_", "_31029_", "_31030_",
+  "_31035_", "_31037_", "_31038_", "_31043_", "_31045_", "_31046_", "_31048_", "_31049_",
+  "_30913_", "_30916_", "_31051_", "_31052_", "_31054_", "_31055_", "_30920_", "_30923_",
+  "_30929_", "_30930_", "_30932_", "_30936_", "_30943_", "remap156625", "_30947_", "_30950_",
+  "_30954_", "_30955_", "_30959_", "_30960_", "_31189_", "_31188_", "_31273_", "_30883_",
+  "_30895_", "_30962_", "_30963_", "_30948_", "_30949_", "_30967_", "_30968_", "_30972_",
+  "_30973_", "_30977_", "_30978_", "_30982_", "_30983_", "_30986_", "_30987_", "_30997_",
+  "_31000_", "_31001_", "_30903_", "_30904_", "_30906_", "_30907_", "_30908_", "_31014_",
+  "_31021_", "_31022_", "_31033_", "_31034_", "_31041_", "_31042_", "_30995_", "_30990_",
+  "_30911_", "_30912_", "_30914_", "_30915_", "_30918_", "_30919_", "_30921_", "_30922_",
+  "_30927_", "_30928_", "_30925_", "_30926_", "_30863_", "_30935_", "_30894_", "_30939_",
+  "_30942_", "_30892_", "remap156624", "_30945_", "_30946_", "_30952_", "_30953_", "_30957_",
+  "_30958_", "_31187_", "_30875_", "_30882_", "_30888_", "_30891_", "_30872_", "_30880_",
+  "_31012_", "_31013_", "remap156626", "_30992_", "_30938_", "_30994_", "_30996_", "_30899_",
+  "_30862_", "_30933_", "_30934_", "_30884_", "_30940_", "_30941_", "_30889_", "_30890_",
+  "_30871_", "rebuffer155851", "_30855_", "rebuffer158565", "_30854_"
 ]
-reason = "the patch adds cells beside the released ones and keeps every released cell in place, except the gates of the APB read data and error response, which the new logic replaces and the patch stage sweeps"
+reason = "the patch adds cells beside the released ones and keeps every released cell in place, except the gates of the APB read data and error response ahead of their released output buffers, which the new logic replaces and the patch stage sweeps"
 
 # synthesis of the patch predicts 2,613 cells to add (build/eco/cones.rpt, "cells to add"), and the
 # layout may add at most twice that
