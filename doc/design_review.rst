@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, a fourth, from a reading of release 1.0, as R4-1 to R4-3, the review of the performance-counter ECO as E-1 to E-6, and a fifth set, from a reading of release 1.1, as R5-1 and R5-2. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, a fourth, from a reading of release 1.0, as R4-1 to R4-3, the review of the performance-counter ECO as E-1 to E-6 with two findings of its layout runs as E-7 and E-8, and a fifth set, from a reading of release 1.1, as R5-1 and R5-2. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -202,7 +202,7 @@ The fourth set came from reading release 1.0 (commit f483d50): the README, ``sig
 Performance-counter ECO
 -----------------------
 
-These cases came from a review of the ECO's plan against the released specification and RTL, before the patch was written. The ECO's files are ``eco/perf_counters.patch``, ``flow/oei_top_eco/`` and ``signoff/oei_top_eco.toml``, and its layout run is ``oei_top_perf_1``.
+These cases came from a review of the ECO's plan against the released specification and RTL, before the patch was written. The ECO's files are ``eco/perf_counters.patch``, ``flow/oei_top_eco/`` and ``signoff/oei_top_eco.toml``, its first layout run is ``oei_top_perf_1``, and the run that release 1.2 builds is ``oei_top_perf_7``. E-7 and E-8 were found later, in the layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,16 @@ These cases came from a review of the ECO's plan against the released specificat
      - low
      - Synthesis of the patch gives 605 new flops (14 ages of 8 bits and the 28 lane copies come on top of the plan's count) and 5 clock gates, 2,613 cells in all, and the ECO's goal on cells added is twice that. Lookups and waits have 32 bits each. The crossings entry names ``u_cdc_core.done_perf``.
      - ``build/eco/cones.rpt``; the ECO's sign-off run (goal ``cells_added``, crossings)
+   * - E-7
+     - Found in the ECO's layout runs: new clock gates hung on the taps of the released gates, which the trunk reaches last, so the trees under the gates of the 112 Boys ages and of the 197 counters ended at up to 650 and 594 ps at SS, against the specification's 595 ps, and the skew over every flop reached 130 ps against 100 (``oei_top_perf_1`` to ``_6``).
+     - high
+     - Those two gates move to the middle of their registers and take the nearest tile-column tap, about 130 ps earlier, behind three and two pad buffers of the released trunk's kind (``flow/oei_top_eco/clock.tcl``, ``eco_early_gates``).
+     - ``make eco-flat-timing`` on ``oei_top_perf_7``: 515.8 to 590.1 ps, skew 74.3 ps at SS and 78.9 ps at FF (``runs/oei_top_perf_7.rst``); the ECO's sign-off run (clocks)
+   * - E-8
+     - Found by ``make eco-handoff-check``: ports driven straight from the new cones ran about 25 um of wire from gates that the repair could not move, and the hand-off model, which counts the pin's load alone, read 14 APB outputs 7 to 11 ps early against flat timing (394 faults on ``oei_top_perf_5``).
+     - medium
+     - A changed output port keeps its released output buffer, whose input the new cone drives (``flow/oei_top_eco/patch.tcl``). 4 faults are left at SS and 3 at FF, on ``apb_prdata[0]`` alone, 8 to 15 ps on the safe side for hold; their cause was not found, and they stay open.
+     - ``make eco-handoff-check`` (``runs/oei_top_perf_7.rst``, Hand-off views)
 
 Fifth set of cases
 ------------------

@@ -274,6 +274,10 @@ These are the known weaknesses of the block as delivered, with the run or record
      - record "Clock gating in the routed netlists"
    * - The insertion delay at SS is within 8.2 ps of its 595 ps limit, on the flops of tiles 4 and 11.
      - flat timing of ``oei_top_final_8``
+   * - ECO's top (release 1.2): the model of func mode reads the earliest arrivals at ``apb_prdata[0]`` 8 to 15 ps below flat timing (clock-to-output from ``apb_clk`` and the arcs from ``apb_paddr[2]`` to ``[4]``), outside the hand-off tolerance of 5 ps. The model is the earlier, so a receiver's hold check on it is pessimistic there; its setup arcs agree.
+     - ``make eco-handoff-check``; ``runs/oei_top_perf_7.rst``; Design review, E-8
+   * - ECO's top: the clock gates of the Boys server's ages and of the counters hang on tile-column taps behind pad buffers set by hand, and their flops end 20 to 30 ps before the released registers under the same region's gates. A change to the trunk must check them again.
+     - ``make eco-flat-timing``; ``runs/oei_top_perf_7.rst``; Design review, E-7
 
 Building the views
 ------------------

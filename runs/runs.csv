@@ -54,3 +54,10 @@ oei_top_eco_frozen_1,top,signoff,,,,,,,,5f4202a with signoff/oei_top_eco.toml as
 ci_3,both,ci,,,,,,,,59490eb,".ci/run in a clean clone with an empty HOME, THREADS=4, beside a sign-off run at -j 10 and a layout run: 11 of 11 targets passed in 27.6 minutes (signoff-function-eco 610 s)"
 oei_top_perf_3,top,eco,23.4,0,17.3,0,,,,2991a99,"make eco-gds with ECO_TOP_DIR=build/oei_top_eco_4, released cells held before every placing step and at most six new scan-enable loads a released net; signoff --only electrical,frozen,slack: all items pass (setup and hold are sign-off's); flow's final stage: clk insertion 521 to 650 ps, skew 130 ps"
 oei_top_eco_signoff_1,top,signoff,,,,,,,,59490eb (layout of oei_top_perf_1),"whole run --record -j 10, not finished at landing: 26 checks passed, antenna N/A, frozen ERROR (start .odb unreadable), electrical FAIL (11 port buffers); drc, levels, goals, record not reached"
+oei_top_perf_4,top,eco,-16.2,-28.6,44.4,0,0,,,uncommitted on d4b1915,"make eco-final with ECO_TOP_DIR=build/oei_top_eco_5: the ages' gate at the middle of its registers on the nearest tile-column tap with no pads; flow's final stage: ages 478.5 to 486.9 ps, clk 478 to 588 ps, skew 110 ps, setup -16.2 ps"
+oei_top_perf_5,top,eco,22.9,0,47.5,0,0,,,ef8a652 (build/oei_top_eco_6),"as oei_top_perf_4 with three pad buffers ahead of the ages' gate: ages 562.5 to 567.0 ps; flat timing: clk 519.7 to 589.4 ps and skew 69.7 ps at SS, skew 82.6 ps at FF, setup +22.5 ps at SS, hold +7.6 ps at FF; hand-off model check: 394 faults at 14 APB outputs driven straight from the new cones"
+oei_top_eco_check_5,top,signoff,17.9,,16.5,,,,,ef8a652 (layout of oei_top_perf_5),"signoff --only electrical,frozen,slack,clocks,corners,parasitics,routing,antenna -j 5: 7 pass, antenna N/A"
+oei_top_perf_6,top,eco,2.0,0,44.8,0,0,,,uncommitted on ef8a652 (build/oei_top_eco_7),"changed output ports keep their released output buffers (33), 212 gates swept; flow's final stage: clk 521 to 594 ps (the counters under their gate at 594.3 ps), skew 73 ps, setup +2.0 ps"
+oei_top_perf_7,top,eco,22.6,0,44.5,0,0,,59926,e329aac (build/oei_top_eco_8 and build/oei_top_eco),"the counters' gate on the nearest tile-column tap behind two pads: counters 550.8 to 558.6 ps, ages 561.1 to 565.4 ps; flow's final stage: clk 516 to 586 ps, skew 71 ps; hand-off model check: 4 faults (min arcs into apb_prdata[0], model 8 to 15 ps early); runs/oei_top_perf_7.rst"
+oei_top_eco_check_7,top,signoff,18.0,,17.9,,,,,c1093ff (layout of oei_top_perf_7),"signoff --only electrical,frozen,slack,clocks,corners,parasitics,routing -j 5: 7 pass; frozen: cells added 3,360, removed 212, resized 0, moved 0, nets rerouted 7,117; clock latency 522.2 ps, skew 82.1 ps"
+oei_top_perf_8,top,eco,-296.8,-14690.5,44.4,0,0,,,uncommitted on e329aac (build/oei_top_eco_9),"oei_top_perf_7 with repair_design -max_wire_length 30 on the new nets, tried against the apb_prdata[0] model gap: setup -296.8 ps after repair; not kept"
