@@ -61,3 +61,8 @@ oei_top_perf_6,top,eco,2.0,0,44.8,0,0,,,uncommitted on ef8a652 (build/oei_top_ec
 oei_top_perf_7,top,eco,22.6,0,44.5,0,0,,59926,e329aac (build/oei_top_eco_8 and build/oei_top_eco),"the counters' gate on the nearest tile-column tap behind two pads: counters 550.8 to 558.6 ps, ages 561.1 to 565.4 ps; flow's final stage: clk 516 to 586 ps, skew 71 ps; hand-off model check: 4 faults (min arcs into apb_prdata[0], model 8 to 15 ps early); runs/oei_top_perf_7.rst"
 oei_top_eco_check_7,top,signoff,18.0,,17.9,,,,,c1093ff (layout of oei_top_perf_7),"signoff --only electrical,frozen,slack,clocks,corners,parasitics,routing -j 5: 7 pass; frozen: cells added 3,360, removed 212, resized 0, moved 0, nets rerouted 7,117; clock latency 522.2 ps, skew 82.1 ps"
 oei_top_perf_8,top,eco,-296.8,-14690.5,44.4,0,0,,,uncommitted on e329aac (build/oei_top_eco_9),"oei_top_perf_7 with repair_design -max_wire_length 30 on the new nets, tried against the apb_prdata[0] model gap: setup -296.8 ps after repair; not kept"
+oei_tile_signoff_5,tile,signoff,40.3,,6.9,,0,12236,,c1093ff (clean clone; layout of oei_tile_final_8),"whole run inside make signoff of release 1.2, --record -j 10: SIGNOFF PASS, 27 checks; --release -j 5 afterwards: SIGNOFF PASS, 28 checks, 1,438 s"
+oei_top_signoff_7,top,signoff,17.1,,17.8,,0,286953,56778,c1093ff (clean clone; layout of oei_top_final_9 with its GDS written without time stamps),"whole run inside make signoff of release 1.2, --record -j 10: SIGNOFF PASS, 30 checks, drc 584 windows in 3,565 s; --release -j 5 afterwards: SIGNOFF PASS, 31 checks, 7,355 s (a first start ended on a full disk after 707 s)"
+oei_top_eco_signoff_2,top,signoff,,,,,,,,c1093ff (clean clone; layout of oei_top_perf_7),"whole run --record -j 10, ended by the kernel's out-of-memory killer at 21:24 UTC, after its macros check at 763 s (17 GB beside the top's release run and .ci/run); 16 checks had passed and antenna was N/A"
+oei_top_eco_signoff_3,top,signoff,18.0,,17.9,,0,286953,59926,c1093ff (clean clone; layout of oei_top_perf_7),"whole run --record -j 8: SIGNOFF PASS, 31 checks; frozen: cells added 3,360 (goal 5,226), removed 212, resized 0, moved 0, nets rerouted 7,117; uops_per_cycle_at_16_tiles 15.157 and Boys latency 9 from the counters; perf mismatches 0; drc in 4,605 s; clock latency 522.2 ps, skew 82.1 ps"
+ci_14,all,ci,,,,,,,,c1093ff (clean clone),".ci/run THREADS=4 at nice 19 beside two sign-off runs: 11 of 11 targets passed in 2,461 s"

@@ -31,3 +31,35 @@ oei_top,synth_cells,26438
 oei_top,timed_endpoints,42465
 oei_top,uops_per_cycle_at_16_tiles,15.1257
 oei_top,wire_length_um,1.7321e+06
+oei_top_eco,bench_boys_latency_max,9
+oei_top_eco,bench_boys_latency_model,9
+oei_top_eco,bench_boys_latency_worst,48
+oei_top_eco,bench_boys_latency_worst_model,48
+oei_top_eco,bench_boys_lookups,2394
+oei_top_eco,bench_boys_lookups_model,2394
+oei_top_eco,bench_boys_waits,2223
+oei_top_eco,bench_boys_waits_model,2223
+oei_top_eco,bench_cycles,53626
+oei_top_eco,bench_cycles_model,53520
+oei_top_eco,bench_perf_compared,5
+oei_top_eco,bench_perf_cycles,53520
+oei_top_eco,bench_perf_mismatches,0
+oei_top_eco,bench_tiles,14
+oei_top_eco,bench_uops,709758
+oei_top_eco,bench_uops_model,709758
+oei_top_eco,bench_uops_per_cycle,13.262
+oei_top_eco,bench_uops_per_cycle_model,13.262
+oei_top_eco,cell_area_um2,7874.98
+oei_top_eco,core_area_um2,281186
+oei_top_eco,die_area_um2,286953
+oei_top_eco,excepted_endpoints,20792
+oei_top_eco,exceptions,22
+oei_top_eco,hold_slack_ns,0.01785
+oei_top_eco,max_delays_ns,22.8735
+oei_top_eco,period_ns,1.111
+oei_top_eco,power_mw,193.204
+oei_top_eco,setup_slack_ns,0.017951
+oei_top_eco,synth_cells,28894
+oei_top_eco,timed_endpoints,45500
+oei_top_eco,uops_per_cycle_at_16_tiles,15.1566
+oei_top_eco,wire_length_um,1.79131e+06
