@@ -37,7 +37,7 @@ All at commit c1093ff, in a clean clone (``/work/rel12``, build folder a link to
    * - ``signoff run signoff/oei_top.toml --release -j 5``
      - SIGNOFF PASS, 31 checks passed, the record check among them; drc 584 windows clean; 7,355 s. A first start at 20:36 UTC ended after 707 s on the full disk and was started again
    * - ``signoff run signoff/oei_top_eco.toml --release -j 8``
-     - no verdict when this record was committed: started at 22:53 UTC beside the ECO's whole run (its record check reads the figures that the whole run wrote at 23:00), and at 23:40 UTC it had passed every check up to routing and was in drc
+     - SIGNOFF PASS, 32 checks passed, the record check against the figures of ``oei_top_eco_signoff_3`` among them; 5,007 s. It started at 22:53 UTC, beside the end of the ECO's whole run, whose ``--record`` had written the figures by 23:00, before this run's record check
    * - ``.ci/run``, ``THREADS=4``, at ``nice 19`` beside the release runs
      - 11 of 11 targets passed in 2,461 s (41 minutes). The machine was loaded by two sign-off runs, so the run shows that CI passes, not its time; the function groups of the ECO's top took 694 s of it
    * - ``make eco-handoff HANDOFF_RUN=oei_top_perf_7``, ``make -k eco-handoff-check``, ``make eco-handoff-test``

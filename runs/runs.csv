@@ -66,3 +66,4 @@ oei_top_signoff_7,top,signoff,17.1,,17.8,,0,286953,56778,c1093ff (clean clone; l
 oei_top_eco_signoff_2,top,signoff,,,,,,,,c1093ff (clean clone; layout of oei_top_perf_7),"whole run --record -j 10, ended by the kernel's out-of-memory killer at 21:24 UTC, after its macros check at 763 s (17 GB beside the top's release run and .ci/run); 16 checks had passed and antenna was N/A"
 oei_top_eco_signoff_3,top,signoff,18.0,,17.9,,0,286953,59926,c1093ff (clean clone; layout of oei_top_perf_7),"whole run --record -j 8: SIGNOFF PASS, 31 checks; frozen: cells added 3,360 (goal 5,226), removed 212, resized 0, moved 0, nets rerouted 7,117; uops_per_cycle_at_16_tiles 15.157 and Boys latency 9 from the counters; perf mismatches 0; drc in 4,605 s; clock latency 522.2 ps, skew 82.1 ps"
 ci_14,all,ci,,,,,,,,c1093ff (clean clone),".ci/run THREADS=4 at nice 19 beside two sign-off runs: 11 of 11 targets passed in 2,461 s"
+oei_top_eco_release_1,top,signoff,18.0,,17.9,,0,286953,59926,c1093ff (clean clone; layout of oei_top_perf_7),"signoff run signoff/oei_top_eco.toml --release -j 6: SIGNOFF PASS, 32 checks, the record check among them; 5,007 s"
