@@ -1,7 +1,13 @@
 # ps and fF throughout
 
+# the core clock's period, which a grade's configuration may give in OEI_CORE_PERIOD
+set core_period 1111
+if {[info exists ::env(OEI_CORE_PERIOD)]} {
+  set core_period $::env(OEI_CORE_PERIOD)
+}
+
 # clk
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -29,6 +35,9 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# reset, test and core scan ports get 40% of the core cycle
+set control_budget [expr {int(ceil(0.4 * $core_period))}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_clk]
@@ -54,7 +63,7 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # core reset and test ports
-set_input_delay {*}$core_outside -max 445 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core_outside -max $control_budget [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rst_n scan_en test_mode}]
 
 # scan chains 0 to 22 run on clk, chain 23 on apb_clk
@@ -64,9 +73,9 @@ for {set k 0} {$k < 23} {incr k} {
   lappend core_scan_in "scan_in\[$k\]"
   lappend core_scan_out "scan_out\[$k\]"
 }
-set_input_delay {*}$core_outside -max 445 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -max $control_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside -max 445 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $control_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 # scan_en is held low here, so scan_out carries no functional data; the chains are timed in shift,
 # and the east tiles' chain ends cross the die to the west pins
@@ -78,9 +87,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
 # crossings between apb_clk and clk
 # the start handshake holds the descriptor stable until acknowledged, so only the skew between its bits is bounded, to one core cycle
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # status returns by the same handshake and takes the same one-cycle bound
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # hold has no meaning between asynchronous clocks, the synchronizers absorb any arrival
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 # as above, in the other direction
@@ -93,7 +102,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 if {[catch {mean_clock_arrival clk} core_arrival]} {
   set core_arrival [mean_clock_arrival clk slow]
 }
-set_max_delay [expr {$core_arrival + 1111}] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$core_arrival + $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 # the reset's release is synchronized, so its hold is not timed
 set_false_path -hold -from [get_ports rst_n]
 # apb_rst_n clears its synchronizer asynchronously, bounded to one apb_clk cycle from its budget

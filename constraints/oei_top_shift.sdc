@@ -1,5 +1,11 @@
 # ps and fF throughout
 
+# the core clock's period, which a grade's configuration may give in OEI_CORE_PERIOD
+set core_period 1111
+if {[info exists ::env(OEI_CORE_PERIOD)]} {
+  set core_period $::env(OEI_CORE_PERIOD)
+}
+
 # clk at the scan shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
@@ -80,9 +86,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
 # crossings between apb_clk and clk
 # the start handshake holds the descriptor stable until acknowledged, so only the skew between its bits is bounded, to one core cycle
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # status returns by the same handshake and takes the same one-cycle bound
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # scan enable carries a budget against each clock above, so each of its launches also reaches the
 # other domain; it must settle at every flop of either domain within one shift cycle, which replaces
 # the crossings' one-cycle bound of the core clock for it
