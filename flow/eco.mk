@@ -134,3 +134,11 @@ eco-image: $(ECO_TOP_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen OEI_TILE_LEF=$(TOP_TILE_LEF) IMAGE_DEF=$(ECO_TOP_DIR)/final.def \
 	  IMAGE_RELEASED=$(ECO_TOP_DIR)/released_cells.txt IMAGE_PNG=$(ECO_TOP_DIR)/reports/eco_west.png \
 	  $(OPENROAD) -gui -no_init -threads $(TOP_THREADS) -exit $(ECO_FLOW)/image.tcl > $(ECO_TOP_DIR)/reports/image.log 2>&1 || { tail -5 $(ECO_TOP_DIR)/reports/image.log; exit 1; }
+
+# a grade's top is the ECO's design at the grade's core period
+ifneq ($(GRADE),)
+ECO_GRADE_DESIGN := $(ECO_DIR)/design$(GRADE_SUFFIX).json
+
+$(ECO_GRADE_DESIGN): $(ECO_APPLIED) $(call content,scripts/eco_design.py $(GRADE_SETTINGS))
+	python3 scripts/eco_design.py --tree $(ECO_SRC) --period-ps $(OEI_CORE_PERIOD) --out $@
+endif

@@ -2,12 +2,12 @@
 # this Makefile builds it (an absolute path, say) is packaged as it stands
 HANDOFF_LAYOUT ?= $(TOP_DIR)
 HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(GRADE_SUFFIX)
 HANDOFF_RUN ?=
-HANDOFF_VIEWS ?= views/oei_top
-HANDOFF_SIGNOFF ?= build/signoff/oei_top
+HANDOFF_VIEWS ?= views/oei_top$(GRADE_SUFFIX)
+HANDOFF_SIGNOFF ?= build/signoff/oei_top$(GRADE_SUFFIX)
 # the configuration whose whole run the files check reads
-HANDOFF_CONFIG ?= signoff/oei_top.toml
+HANDOFF_CONFIG ?= signoff/oei_top$(GRADE_SUFFIX).toml
 HANDOFF_THREADS := 3
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift

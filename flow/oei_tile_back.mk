@@ -5,7 +5,7 @@ KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_GDS := $(addprefix $(KIT_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-views
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-views-commit
 
 tile-cts: $(TILE_DIR)/6_cts.odb
 
@@ -41,3 +41,10 @@ $(TILE_VIEWS)/oei_tile_%.lib: $(call content,$(TILE_BACK)/10_views.tcl) $(TILE_D
 	VIEW_CORNER=$* $(call run_pnr,$(call src,$<),$(TILE_DIR)/10_views_$*.log)
 
 $(TILE_VIEWS)/oei_tile.lef: $(TILE_VIEWS)/oei_tile_slow.lib
+
+# the views that the top's integrators take for a grade, committed beside the top's
+TILE_VIEWS_COMMITTED := views/oei_tile$(GRADE_SUFFIX)
+
+tile-views-commit: $(TILE_VIEWS)/oei_tile.lef $(addprefix $(TILE_VIEWS)/oei_tile_,$(addsuffix .lib,$(TILE_CORNERS)))
+	mkdir -p $(TILE_VIEWS_COMMITTED)
+	cp $^ $(TILE_VIEWS_COMMITTED)/

@@ -13,7 +13,7 @@ TOP_TILE_SPEF = $(TILE_VIEWS)/oei_tile_$(1).spef
 
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_global_place 5_repair 6_detail_place 7_cts 8_global_route 9_detail_route 9_eco
 TOP_ODB = $(TOP_DIR)/$(1).odb
-TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC))
+TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(GRADE_SETTINGS))
 
 .PHONY: top-floorplan top-grid top-ir top-ir-test top-place top-cts top-global-route top-route top-eco top-final top-gds \
 	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top

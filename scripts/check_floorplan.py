@@ -125,7 +125,12 @@ def check_utilization(design, sizes, settings, faults, notes):
         width, height = sizes[master]
         area += width * height
     utilization = 100.0 * area / core_area
-    notes.append(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core")
+    notes.append(f"utilization {utilization:.2f}% of a {core_area:.0f} um2 core, {area:.0f} um2 of cells")
+    if "routed_band" in settings:
+        low, high = (float(value) for value in settings["routed_band"])
+        if not low <= utilization <= high:
+            faults.append(f"utilization: {utilization:.2f}% of the routed design is outside {low:.0f} to {high:.0f}%")
+        return
     target = float(settings["target_utilization"])
     if utilization > target:
         faults.append(f"utilization: {utilization:.1f}% is over the target of {target:.0f}% before the clock tree")
@@ -361,6 +366,9 @@ def self_test():
     def over_utilized(d, s):
         s["target_utilization"] = "0.1"
 
+    def routed_over_band(d, s):
+        s["routed_band"] = ("0.1", "0.2")
+
     def swapped_bus(d, s):
         d["pins"]["scan_out[0]"]["box"], d["pins"]["scan_out[1]"]["box"] = \
             d["pins"]["scan_out[1]"]["box"], d["pins"]["scan_out[0]"]["box"]
@@ -382,6 +390,7 @@ def self_test():
 
     cases = {"pin on the wrong edge": (pin_on_top, "pins:"), "broken chain": (broken_chain, "scan:"),
              "cell in the margin": (cell_in_margin, "keep-out:"), "over-utilized": (over_utilized, "utilization:"),
+             "routed outside the band": (routed_over_band, "utilization:"),
              "bus out of order": (swapped_bus, "pins:"), "clock off the middle": (clock_off_middle, "pins:"),
              "turned macro": (turned_macro, "macros:"), "layer over the limit": (high_layer, "layers:"),
              "plain flop": (plain_flop, "scan:")}
@@ -404,6 +413,8 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits")
+    parser.add_argument("--routed-band", nargs=2, metavar=("MIN", "MAX"),
+                        help="a routed layout, whose utilization must lie in this band, in percent")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -411,6 +422,8 @@ def main():
     if not (args.settings and args.def_file and args.lef and args.limits):
         parser.error("--settings, --def, --lef and --limits are needed")
     settings = read_settings(args.settings)
+    if args.routed_band:
+        settings["routed_band"] = tuple(args.routed_band)
     sizes, blocks, layers = read_lef_sizes(args.lef)
     limits = tomllib.load(open(args.limits, "rb"))
     design = read_def(args.def_file)

@@ -93,8 +93,8 @@ estimate_parasitics -placement
 
 # repair
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup -setup_margin $cts_setup_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

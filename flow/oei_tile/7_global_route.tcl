@@ -25,8 +25,8 @@ report_stage 7_global_route_before_repair $reports
 # repair on routed estimates
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup -setup_margin $route_setup_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -26,7 +26,7 @@ write_spef $build_dir/8_detail_route.spef
 read_spef $build_dir/8_detail_route.spef
 report_stage 8_detail_route_before_eco $reports
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/8_detail_route_drc.rpt \

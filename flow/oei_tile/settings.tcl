@@ -5,6 +5,9 @@ if {[info exists ::env(OEI_TILE_DIR)]} {
   set build_dir $::env(OEI_TILE_DIR)
 }
 set netlist build/synth/oei_tile/oei_tile.v
+if {[info exists ::env(OEI_TILE_NETLIST)]} {
+  set netlist $::env(OEI_TILE_NETLIST)
+}
 set sdc constraints/oei_tile_func.sdc
 set threads 8
 if {[info exists ::env(THREADS)]} {
@@ -18,6 +21,8 @@ set core_sites 2117
 set core_rows 366
 set core_margin 2.16
 set target_utilization 58
+# the routed tile may fill its core up to this
+set max_utilization 59
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set pin_layer M5
@@ -48,3 +53,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASA
 # repair
 set setup_margin 10
 
+
+# grade
+if {[info exists ::env(OEI_GRADE)]} {
+  source flow/grade_$::env(OEI_GRADE).tcl
+}

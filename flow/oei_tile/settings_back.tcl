@@ -98,5 +98,47 @@ proc report_stage {stage reports} {
   close $out
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
   report_design_area > $reports/${stage}_area.rpt
+  set cell_area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set out [open $reports/${stage}_area.rpt a]
+  puts $out [format "cells %.1f um2, %.2f%% of the core, %.1f um2 left below %s%%" $cell_area \
+    [expr {100.0 * $cell_area / $core_area}] [expr {$::max_utilization * $core_area / 100.0 - $cell_area}] $::max_utilization]
+  close $out
   report_cell_usage > $reports/${stage}_cells.rpt
+}
+
+# hold repair
+# a grade may free slower buffers for hold repair alone, because a hold buffer sits on a path
+# that has setup slack to give
+set hold_buffer_cells {}
+proc repair_hold {args} {
+  if {[llength $::hold_buffer_cells]} {
+    unset_dont_use $::hold_buffer_cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_buffer_cells]} {
+    set_dont_use $::hold_buffer_cells
+  }
+}
+
+# setup repair
+# a grade may change flavours first, so that a cell is sized up only where that was not enough
+set flavour_first 0
+proc repair_setup {args} {
+  if {$::flavour_first} {
+    repair_timing -setup -sequence vt_swap {*}$args
+  }
+  repair_timing -setup {*}$args
+}
+
+# grade
+if {[info exists ::env(OEI_GRADE)]} {
+  source flow/grade_$::env(OEI_GRADE).tcl
 }

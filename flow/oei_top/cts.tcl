@@ -387,7 +387,7 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup -setup_margin $cts_setup_margin
 set skew_buffers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -404,7 +404,7 @@ puts "useful-skew clock buffers taken out: [llength $skew_buffers]"
 if {[llength $skew_buffers] > 0} {
   remove_buffers {*}$skew_buffers
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 join_regions
 detailed_placement
 check_placement -verbose

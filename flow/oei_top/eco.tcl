@@ -165,7 +165,7 @@ for {set k 0} {$k < 23} {incr k} {
   lappend core_inputs [get_ports "scan_in\[$k\]"]
 }
 set_input_delay {*}[at_mean_arrival clk] -min -$eco_port_hold_lead $core_inputs
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 
 join_regions
 detailed_placement

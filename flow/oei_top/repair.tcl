@@ -16,7 +16,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $place_setup_margin
+repair_setup -setup_margin $place_setup_margin
 report_design_area
 
 save_stage 5_repair

@@ -19,7 +19,7 @@ global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -verbos
 # for sharper edges, which no limit asks for, and the routes then overflow
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup -setup_margin $route_setup_margin
 foreach mode {func shift} {
   set_mode $mode
   set_input_delay {*}[at_mean_arrival clk] -min -$route_port_hold_lead \
@@ -29,7 +29,7 @@ foreach mode {func shift} {
 set_mode shift
 set_input_delay {*}[at_mean_arrival apb_clk] -min -$route_port_hold_lead -add_delay [get_ports scan_en]
 set_mode func
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold -hold_margin $route_hold_margin
 join_regions
 detailed_placement
 global_route -end_incremental

@@ -126,6 +126,8 @@ set clock_tile_estimate_lead 12.0
 set clock_max_skew 60.0
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
+set hold_buffer_cells {}
+set flavour_first 0
 set cts_setup_margin 20
 set route_setup_margin 10
 # extracted hold at FF came 25 ps below the global-route estimate at the load unit's input registers
@@ -149,4 +151,9 @@ foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
+}
+
+# grade
+if {[info exists ::env(OEI_GRADE)]} {
+  source flow/grade_$::env(OEI_GRADE).tcl
 }

@@ -41,6 +41,26 @@ proc read_constraints {} {
   set_mode func
 }
 
+# a grade may free slower buffers for hold repair alone, because a hold buffer sits on a path
+# that has setup slack to give
+proc repair_hold {args} {
+  if {[llength $::hold_buffer_cells]} {
+    unset_dont_use $::hold_buffer_cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::hold_buffer_cells]} {
+    set_dont_use $::hold_buffer_cells
+  }
+}
+
+# a grade may change flavours first, so that a cell is sized up only where that was not enough
+proc repair_setup {args} {
+  if {$::flavour_first} {
+    repair_timing -setup -sequence vt_swap {*}$args
+  }
+  repair_timing -setup {*}$args
+}
+
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

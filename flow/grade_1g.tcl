@@ -1,0 +1,24 @@
+# core clock
+set core_period 1000
+
+# cell flavours
+# combinational cells are LVT, or SLVT where synthesis or a repair needs the speed, in synthesis
+# and in every layout stage; flops and clock gates keep the flavour that synthesis gives them
+set synth_dont_use {}
+foreach prefix {A B C F H INV M N O TIE X} {
+  lappend synth_dont_use ${prefix}*_ASAP7_75t_R
+}
+lappend dont_use_cells {*}$synth_dont_use
+
+# tile ports
+set port_buffer BUFx2_ASAP7_75t_L
+
+# hold repair
+# LVT buffers give less delay for their area, so hold buffers may be RVT, and the hold cells give
+# the most delay for their area
+set hold_buffer_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# setup repair
+# a cell's flavour changes before its size, and the remaining misses take every kind of move
+set flavour_first 1
