@@ -41,7 +41,14 @@ if {[info exists env(SYNTH_DEF)] && $env(SYNTH_DEF) ne ""} {
 }
 
 # DFFHQx4 has no scan twin, and the xp cells crowd the pins
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*_ASAP7*}
+
+# a grade's settings may bar more cells
+if {[info exists env(OEI_GRADE)]} {
+  source flow/grade_$env(OEI_GRADE).tcl
+  lappend dont_use {*}$synth_dont_use
+}
+set_dont_use $dont_use
 
 # registers pair by name with the RTL for the scan swap and the equivalence proofs
 set_register_policy keep

@@ -16,7 +16,7 @@ sh tools/hooks/pnr_log.sh $(2)
 endef
 
 # synthesis
-$(TILE_NETLIST): $(call content,tools/synth.tcl constraints/oei_tile_func.sdc $(TILE_RTL) designs/oei_tile.json)
+$(TILE_NETLIST): $(call content,tools/synth.tcl constraints/oei_tile_func.sdc $(TILE_RTL) designs/oei_tile.json $(GRADE_SETTINGS))
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_tile $(@D) constraints/oei_tile_func.sdc -- $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	sh tools/hooks/synth_log.sh $(@D)/synth.log
@@ -30,13 +30,13 @@ TOP_PRE_NETLIST := $(SYNTH_DIR)/oei_top_pre/oei_top.v
 TOP_FLOORPLAN_DEF := $(TOP_DIR)_pre/1_floorplan.def
 TOP_SYNTH_VIEWS := $(wildcard $(TILE_VIEWS)/oei_tile_slow.lib)
 TOP_SYNTH_DEF := $(if $(TOP_SYNTH_VIEWS),$(TOP_FLOORPLAN_DEF))
-TOP_SYNTH_INPUTS := $(call content,tools/synth.tcl constraints/oei_top_func.sdc $(TOP_RTL) design.json) $(TOP_SYNTH_VIEWS)
+TOP_SYNTH_INPUTS := $(call content,tools/synth.tcl constraints/oei_top_func.sdc $(GRADE_SETTINGS)) $(TOP_RTL_INPUTS) $(TOP_SYNTH_VIEWS)
 
 # synth_top OUT_DIR DEF
 define synth_top
 @mkdir -p $(1)
 SYNTH_BLACKBOX=oei_tile SYNTH_LEF="$(if $(TOP_SYNTH_VIEWS),$(TILE_VIEWS)/oei_tile.lef)" SYNTH_DEF="$(2)" \
-  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(1) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- $(TOP_RTL) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl oei_top $(1) constraints/oei_top_func.sdc $(TOP_SYNTH_VIEWS) -- $(TOP_RTL_LIST) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 sh tools/hooks/synth_log.sh $(1)/synth.log $(TOP_SYNTH_TIMING)
 endef
 
@@ -47,7 +47,7 @@ $(TOP_NETLIST): $(TOP_SYNTH_INPUTS) $(TOP_SYNTH_DEF)
 	$(call synth_top,$(@D),$(TOP_SYNTH_DEF))
 
 # tile layout stages, each from the checkpoint of the one before
-TILE_FLOW_INPUTS := $(call content,flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc)
+TILE_FLOW_INPUTS := $(call content,flow/oei_tile/settings.tcl flow/oei_tile/libraries.tcl constraints/oei_tile_func.sdc $(GRADE_SETTINGS))
 
 # the netlist counts by its content, as at the top
 $(TILE_DIR)/1_floorplan.odb: $(call content,flow/oei_tile/1_floorplan.tcl flow/oei_tile/scan.tcl $(TILE_NETLIST)) $(TILE_FLOW_INPUTS)
