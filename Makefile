@@ -124,13 +124,24 @@ signoff-function-eco: $(ECO_APPLIED)
 	signoff run signoff/oei_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/oei_top_eco_function
 
 signoff-early-tile: $(TILE_DIR)/3_global_place.odb
-	signoff run signoff/oei_tile.toml --early $(TILE_DIR)/3_global_place.def
+	signoff run signoff/oei_tile$(GRADE_SUFFIX).toml --early $(TILE_DIR)/3_global_place.def
 
-signoff-early-top: $(TOP_NETLIST)
-	signoff run signoff/oei_top.toml --early $(TOP_NETLIST)
+signoff-early-top: $(TOP_NETLIST) $(if $(GRADE),$(ECO_GRADE_DESIGN))
+	signoff run signoff/oei_top$(GRADE_SUFFIX).toml --early $(TOP_NETLIST)
+
+# the 1 GHz grade in CI: the tile's placement with its floorplan and scan check, and both levels'
+# constraints, taps and lock
+.PHONY: grade-1g-tile-early grade-1g-top-early
+
+grade-1g-tile-early:
+	$(MAKE) GRADE=1g tile-global-place check-floorplan signoff-early-tile
+
+grade-1g-top-early:
+	$(MAKE) GRADE=1g signoff-early-top
 
 CI_TARGETS := xprop-check check-floorplan-test tile-global-place tile-equiv check-floorplan signoff-early-tile \
-	synth-top signoff-early-top signoff-function eco-xprop-check signoff-function-eco
+	synth-top signoff-early-top signoff-function eco-xprop-check signoff-function-eco grade-1g-tile-early \
+	grade-1g-top-early check-resources-test
 
 ci: $(CI_TARGETS)
 
@@ -143,13 +154,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_DISK_GB := 40
 SIGNOFF_MEMORY_GB := 20
 
-.PHONY: signoff-resources signoff-resources-test
+.PHONY: signoff-resources check-resources-test
 
 signoff-resources:
 	python3 scripts/check_resources.py --path build --disk-gb $(SIGNOFF_DISK_GB) --memory-gb $(SIGNOFF_MEMORY_GB)
 
 # a need beyond any machine must fail
-signoff-resources-test:
+check-resources-test:
 	if python3 scripts/check_resources.py --path build --disk-gb 100000 --memory-gb 100000 > build/resources_test.log; then \
 	  echo "check_resources passed a need of 100 TB"; exit 1; fi
 	grep "disk: .* the run needs 100000 GB" build/resources_test.log

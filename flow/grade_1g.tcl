@@ -14,10 +14,13 @@ lappend dont_use_cells {*}$synth_dont_use
 set port_buffer BUFx2_ASAP7_75t_L
 
 # hold repair
-# LVT buffers give less delay for their area, so hold buffers may be RVT, and the hold cells give
-# the most delay for their area
-set hold_buffer_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
-  HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# in the tile, LVT buffers give less delay for their area than RVT ones, and the hold cells give
+# the most, so hold repair may take both. The top has room, and its port paths must meet setup at SS
+# with the hold delay that FF needs, which the hold cells, up to 114 ps a cell at SS, did not
+if {[info exists design] && $design eq "oei_tile"} {
+  set hold_buffer_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+}
 
 # setup repair
 # a cell's flavour changes before its size, and the remaining misses take every kind of move

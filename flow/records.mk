@@ -1,7 +1,7 @@
-RECORDS_TOP ?= build/oei_top
-RECORDS_TILE ?= build/oei_tile
-RECORDS_SYNTH ?= build/synth
-RECORDS_DIR ?= build/records
+RECORDS_TOP ?= $(TOP_DIR)
+RECORDS_TILE ?= $(TILE_DIR)
+RECORDS_SYNTH ?= $(SYNTH_DIR)
+RECORDS_DIR ?= build/records$(GRADE_SUFFIX)
 RECORDS_TEST := $(RECORDS_DIR)/test
 
 # the specification's size of the whole design, and the SLVT limit at each level
@@ -25,18 +25,26 @@ RECORDS_FLAT = RECORD_TOP_NETLIST=$(RECORDS_TOP)/final.v RECORD_TOP_SPEF=$(RECOR
 	RECORD_TILE_NETLIST=$(RECORDS_TILE)/views/oei_tile.v RECORD_SDC=constraints/oei_top_func.sdc
 RECORDS_PATHS = python3 scripts/records_paths.py --layout $(RECORDS_TOP) --fast $(RECORDS_DIR)/paths_fast.rpt
 
-# the workload that sign-off's power check runs, at the signed-off period
+# the workload that sign-off's power check runs, at the signed-off period; a grade runs the ECO's
+# patched design and bench
+ifeq ($(GRADE),)
+RECORDS_DESIGN := design.json
 RECORDS_WORKLOAD := +test=workload +period_ns=1.111
+else
+RECORDS_DESIGN := $(ECO_GRADE_DESIGN)
+RECORDS_WORKLOAD := +test=workload +period_ns=$(shell python3 -c 'print($(OEI_CORE_PERIOD) / 1000)') +cases=$(ECO_SRC)/tests/cases
+endif
 RECORDS_POWER = python3 scripts/records_power.py --layout $(RECORDS_TOP) --workload "oei_top_tb $(RECORDS_WORKLOAD)" \
-	--limits signoff/oei_top.limits.toml --signoff runs/signoff.csv --instances $(RECORDS_DIR)/power_cells.tsv
+	--limits signoff/oei_top$(GRADE_SUFFIX).limits.toml --signoff runs/signoff.csv --design oei_top$(GRADE_SUFFIX) \
+	--instances $(RECORDS_DIR)/power_cells.tsv
 
 .PHONY: records records-test records-paths records-power records-ir records-ir-test records-views records-views-test
 
 # sign-off's drop analysis of the top, read where the last whole run left it
-RECORDS_SIGNOFF ?= build/signoff/oei_top
+RECORDS_SIGNOFF ?= build/signoff/oei_top$(GRADE_SUFFIX)
 RECORDS_IR_RUN ?=
 RECORDS_IR = python3 scripts/records_ir.py --def $(RECORDS_TOP)/final.def --lef $(RECORDS_TILE)/views/oei_tile.lef \
-	--config signoff/oei_top.toml --volts 0.7
+	--config signoff/oei_top$(GRADE_SUFFIX).toml --volts 0.7
 
 # the layouts are read where they stand and never rebuilt from here, so these targets name no
 # layout file as a prerequisite; each script fails on a missing or unreadable input
@@ -83,9 +91,9 @@ records-ir-test:
 
 # the whole design's dump is large, so only the top's ports are kept, and the router plays them
 # through the flat netlist
-records-power:
+records-power: $(RECORDS_DESIGN)
 	@mkdir -p $(RECORDS_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + ["tb/models/kit_cells.sv"] + d["bench"]["files"]))' \
+	python3 -c 'import json; d = json.load(open("$(RECORDS_DESIGN)")); print("\n".join(d["files"] + ["tb/models/kit_cells.sv"] + d["bench"]["files"]))' \
 	  > $(RECORDS_DIR)/workload.f
 	$(call sim_bench_dump,$(RECORDS_DIR)/workload.f,oei_top_tb,$(RECORDS_WORKLOAD),$(RECORDS_DIR)/workload.vcd,$(RECORDS_DIR)/workload.log) \
 	  || { tail -5 $(RECORDS_DIR)/workload.log; exit 1; }

@@ -128,6 +128,7 @@ set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
 set hold_buffer_cells {}
 set flavour_first 0
+set design oei_top
 set cts_setup_margin 20
 set route_setup_margin 10
 # extracted hold at FF came 25 ps below the global-route estimate at the load unit's input registers
