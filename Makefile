@@ -87,6 +87,11 @@ synth-top: $(TOP_NETLIST)
 
 tile-floorplan: $(TILE_DIR)/2_grid.odb
 
+# a grade's tile takes its pins from the released tile's floorplan (flow/grade_1g.tcl)
+ifneq ($(GRADE),)
+$(TILE_DIR)/1_floorplan.odb: $(call content,build/oei_tile/1_floorplan.def)
+endif
+
 tile-global-place: $(TILE_DIR)/3_global_place.odb $(TILE_DIR)/reports/3_global_place_check.rpt
 
 tile-place: $(TILE_DIR)/5_detail_place.odb $(TILE_DIR)/reports/5_detail_place_check.rpt
@@ -134,6 +139,7 @@ signoff-early-top: $(TOP_NETLIST) $(if $(GRADE),$(ECO_GRADE_DESIGN))
 .PHONY: grade-1g-tile-early grade-1g-top-early
 
 grade-1g-tile-early:
+	$(MAKE) tile-floorplan
 	$(MAKE) GRADE=1g tile-global-place check-floorplan signoff-early-tile
 
 grade-1g-top-early:

@@ -10,7 +10,9 @@ foreach prefix {A B C F H INV M N O TIE X} {
 }
 lappend dont_use_cells {*}$synth_dont_use
 
-# tile ports
+# tile pins and ports
+# the released tile's pins, so that the abstract keeps its pins as well as its outline and grid
+set pin_reference build/oei_tile/1_floorplan.def
 set port_buffer BUFx2_ASAP7_75t_L
 
 # hold repair

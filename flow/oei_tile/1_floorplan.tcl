@@ -44,10 +44,31 @@ set east_pins [concat red_valid [bus_bits red_data 128] [bus_bits red_wrap 12] r
 
 set middle [expr {$die_width / 2}]
 set clock_gap 1.0
-place_pin -pin_name $clock_pin -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $west_pins -region "$pin_edge:$core_margin-[expr {$middle - $clock_gap}]" -group -order
-set_io_pin_constraint -pin_names $east_pins -region "$pin_edge:[expr {$middle + $clock_gap}]-[expr {$die_width - $core_margin}]" -group -order
-place_pins -hor_layers M4 -ver_layers $pin_layer
+if {[info exists pin_reference]} {
+  # a grade takes every pin where the reference layout has it, so that either grade fits one slot
+  set in [open $pin_reference]
+  set text [read $in]
+  close $in
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins
+  set placed 0
+  foreach {all name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $pins] {
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {double($x + ($x0 + $x1) / 2) / $units}] [expr {double($y + ($y0 + $y1) / 2) / $units}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+    incr placed
+  }
+  set ports [llength [[ord::get_db_block] getBTerms]]
+  if {$placed != $ports} {
+    error "$pin_reference places $placed pins, the design has $ports"
+  }
+} else {
+  place_pin -pin_name $clock_pin -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
+  set_io_pin_constraint -pin_names $west_pins -region "$pin_edge:$core_margin-[expr {$middle - $clock_gap}]" -group -order
+  set_io_pin_constraint -pin_names $east_pins -region "$pin_edge:[expr {$middle + $clock_gap}]-[expr {$die_width - $core_margin}]" -group -order
+  place_pins -hor_layers M4 -ver_layers $pin_layer
+}
 
 # scan flops
 puts "scan flops swapped: [scan_swap scan_en]"
