@@ -31,7 +31,7 @@ ifeq ($(GRADE),)
 RECORDS_DESIGN := design.json
 RECORDS_WORKLOAD := +test=workload +period_ns=1.111
 else
-RECORDS_DESIGN := $(ECO_GRADE_DESIGN)
+RECORDS_DESIGN := $(ECO_DIR)/design$(GRADE_SUFFIX).json
 RECORDS_WORKLOAD := +test=workload +period_ns=$(shell python3 -c 'print($(OEI_CORE_PERIOD) / 1000)') +cases=$(ECO_SRC)/tests/cases
 endif
 RECORDS_POWER = python3 scripts/records_power.py --layout $(RECORDS_TOP) --workload "oei_top_tb $(RECORDS_WORKLOAD)" \

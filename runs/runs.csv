@@ -67,3 +67,11 @@ oei_top_eco_signoff_2,top,signoff,,,,,,,,c1093ff (clean clone; layout of oei_top
 oei_top_eco_signoff_3,top,signoff,18.0,,17.9,,0,286953,59926,c1093ff (clean clone; layout of oei_top_perf_7),"whole run --record -j 8: SIGNOFF PASS, 31 checks; frozen: cells added 3,360 (goal 5,226), removed 212, resized 0, moved 0, nets rerouted 7,117; uops_per_cycle_at_16_tiles 15.157 and Boys latency 9 from the counters; perf mismatches 0; drc in 4,605 s; clock latency 522.2 ps, skew 82.1 ps"
 ci_14,all,ci,,,,,,,,c1093ff (clean clone),".ci/run THREADS=4 at nice 19 beside two sign-off runs: 11 of 11 targets passed in 2,461 s"
 oei_top_eco_release_1,top,signoff,18.0,,17.9,,0,286953,59926,c1093ff (clean clone; layout of oei_top_perf_7),"signoff run signoff/oei_top_eco.toml --release -j 6: SIGNOFF PASS, 32 checks, the record check among them; 5,007 s"
+oei_tile_1g_1,tile,final,46.17,0,8.16,0,0,6719,37928,uncommitted on 4b2ae88,"1 GHz grade: LVT synthesis, layout stages free in flavour; timing-driven placement swapped most cells back to RVT (86% RVT); 59.5% of the core"
+oei_tile_1g_2,tile,final,33.68,0,7.63,0,0,6721,38055,uncommitted on 4b2ae88,"RVT combinational cells barred in every stage; 59.5%"
+oei_tile_1g_3,tile,final,41.33,0,9.93,0,0,6711,,uncommitted on 4b2ae88,"RVT buffers freed for hold repair alone; 59.41%"
+oei_tile_1g_4,tile,repair,,,,,,,,uncommitted on 4b2ae88,"area recovery after placement (repair_timing -recover_power 100, 50 ps margin): no cell changed; stopped after the repair stage"
+oei_tile_1g_5,tile,final,30.10,0,9.42,0,0,6667,38116,1f3b32c,"hold cells freed for hold repair, flavour before size in setup repair; 59.02%, 2.2 um2 over the band"
+oei_tile_1g_signoff_1,tile,signoff,36.6,,8.8,,0,6625,38116,1f3b32c (layout of oei_tile_1g_5),"signoff run signoff/oei_tile_1g.toml --record -j 4: SIGNOFF PASS, 28 checks, 1,236 s; its pins were the pin placer's, not the released tile's"
+oei_tile_1g_6,tile,final,36.04,0,10.07,0,0,6652,37550,a011ec1,"as _5 with the released tile's pins: abstract equal to the released LEF; 58.88%"
+oei_tile_1g_signoff_2,tile,signoff,43.5,,9.2,,0,6609,37550,a011ec1 (layout of oei_tile_1g_6),"signoff run signoff/oei_tile_1g.toml --record -j 4: SIGNOFF PASS, 28 checks, 1,137 s; latency 162.6 ps, skew 37.5 ps, IR 0.47%, 6.12 mW"

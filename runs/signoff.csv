@@ -11,18 +11,18 @@ oei_tile,setup_slack_ns,0.040276
 oei_tile,synth_cells,31422
 oei_tile,timed_endpoints,44591
 oei_tile,wire_length_um,331188
-oei_tile_1g,cell_area_um2,6624.61
+oei_tile_1g,cell_area_um2,6608.73
 oei_tile_1g,core_area_um2,11296.9
 oei_tile_1g,die_area_um2,12236.3
 oei_tile_1g,excepted_endpoints,0
 oei_tile_1g,exceptions,3
-oei_tile_1g,hold_slack_ns,0.008807
+oei_tile_1g,hold_slack_ns,0.009172
 oei_tile_1g,period_ns,1
-oei_tile_1g,power_mw,5.85628
-oei_tile_1g,setup_slack_ns,0.03661
+oei_tile_1g,power_mw,6.11997
+oei_tile_1g,setup_slack_ns,0.043452
 oei_tile_1g,synth_cells,31589
 oei_tile_1g,timed_endpoints,44591
-oei_tile_1g,wire_length_um,357306
+oei_tile_1g,wire_length_um,330354
 oei_top,bench_boys_latency_max,8
 oei_top,bench_boys_latency_model,8
 oei_top,bench_cycles,53626
