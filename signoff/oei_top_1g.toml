@@ -79,9 +79,9 @@ reason = "every register is a 32-bit word, so the byte address bits select nothi
 
 [power]
 mode = "func"
-# each tile's power on the top's workload at TT, the largest of the fourteen in the power record
-# of layout run oei_top_final_8 (9.216 to 9.229 mW), in place of the tile bench's 5.11 mW
-macro_mw.oei_tile = 9.23
+# each 1 GHz tile's power on the top's workload at 1 ns and TT, the largest of the fourteen in the
+# power record of layout run oei_top_1g_6 (10.856 to 10.866 mW), in place of the tile bench's 6.12 mW
+macro_mw.oei_tile = 10.87
 
 [[coverage.exclude]]
 module = "oei_seq"

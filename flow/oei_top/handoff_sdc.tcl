@@ -62,13 +62,29 @@ foreach {line variable clock} [regexp -all -inline -line -- {^[ \t]*set[ \t]+(\w
   set text [string map [list "{*}\$$variable" $reference] $text]
 }
 
+# the core period as this session read it, since the package does not see the grade's environment
+set period_block {set core_period 1111
+if {[info exists ::env(OEI_CORE_PERIOD)]} {
+  set core_period $::env(OEI_CORE_PERIOD)
+}
+}
+if {[string first $period_block $text] < 0} {
+  error "handoff sdc: $committed does not set the core period as expected"
+}
+set text [string map [list $period_block "set core_period $::core_period\n"] $text]
+set text [string map [list "# the core clock's period, which a grade's configuration may give in OEI_CORE_PERIOD" \
+  "# the core clock's period"] $text]
+
 # mean arrival in the reset bounds
 set pattern {if \{\[catch \{mean_clock_arrival (\w+)\} (\w+)\]\} \{\n[ \t]*set \2 \[mean_clock_arrival \1 \w+\]\n\}\n}
 foreach {block clock variable} [regexp -all -inline -- $pattern $text] {
   lappend captured $variable
   set mean [set ::$variable]
   set text [string map [list $block ""] $text]
-  foreach {term addend} [regexp -all -inline -- "\\\[expr \\{\\\$$variable \\+ (\[0-9.\]+)\\}\\\]" $text] {
+  foreach {term addend} [regexp -all -inline -- "\\\[expr \\{\\\$$variable \\+ (\[0-9.\]+|\\\$\\w+)\\}\\\]" $text] {
+    if {[string index $addend 0] eq "\$"} {
+      set addend [set ::[string range $addend 1 end]]
+    }
     set text [string map [list $term [format %.3f [expr {$mean + $addend}]]] $text]
   }
 }
