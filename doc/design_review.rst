@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, a fourth, from a reading of release 1.0, as R4-1 to R4-3, the review of the performance-counter ECO as E-1 to E-6 with two findings of its layout runs as E-7 and E-8, and a fifth set, from a reading of release 1.1, as R5-1 and R5-2. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
+The plan was checked against concrete cases before design work started. Each row below is a fault found in it, with its failing case, the fix made to the plan, and the test or run that covers it. A second set of cases, found later by reading the plan against the requirements, follows as R2-1 to R2-6, a third, from the layouts and sign-off runs, as R3-1 to R3-8, a fourth, from a reading of release 1.0, as R4-1 to R4-3, the review of the performance-counter ECO as E-1 to E-6 with two findings of its layout runs as E-7 and E-8, a fifth set, from a reading of release 1.1, as R5-1 and R5-2, the review of the 1 GHz grade's plan as G-1 to G-4, and a sixth set, from a reading of release 1.2, as R6-1 to R6-3. Runs of the top-level testbench are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -278,3 +278,69 @@ The fifth set came from reading release 1.1 (commit a8c5eca).
      - low
      - Both GDS writers leave out the time stamps (the writer's option), so a rebuild gives the same checksum. The router writes no GDS in this flow, and the hand-off copies the file as it is.
      - ``runs/records_gds.rst`` (two builds each of the tile's and the top's GDS, equal checksums)
+
+Review of the 1 GHz grade
+-------------------------
+
+These cases came from a review of the grade's plan (a 1.000 ns core clock in the released outlines), before its layouts were made. Its files are ``flow/grade_1g.tcl``, ``signoff/oei_tile_1g.toml`` and ``signoff/oei_top_1g.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The limits fixed neither outline nor fill: a tile of 120.71 x 103.14 um passed the tile window and would have taken the west region's spare width, a tile filled to 62% passed too, and the top's bound passed a top 1% larger than the released one.
+     - high
+     - The grade's locked limits hold both die areas to the released 12,236.3 and 286,953 um2. The tile's fill stays with the project's own check of 57 to 59% on the routed tile, and the tile's pins are taken from the released floorplan, so its abstract is the released one.
+     - sign-off's die-area goals (``oei_tile_1g_signoff_2``: 12,236.3 um2; the top's run); ``make GRADE=1g check-utilization`` (58.88% on ``oei_tile_1g_6``, failed at 59.02% to 59.49% on ``_1`` to ``_5``); ``cmp`` of the grade's tile LEF with the released one (``runs/oei_tile_1g_6.rst``)
+   * - G-2
+     - An LVT base makes every scan flop LVT and costs each scan hop about 8 ps of hold at FF, and the hold buffers then fill the 73 um2 left below 59% before any upsizing.
+     - high
+     - Flops keep the flavour synthesis gives them (216 of 8,907 not RVT, mostly the output registers), combinational cells are LVT, setup repair changes flavour before size, and hold repair may take RVT buffers and the kit's hold cells in the tile. Each stage reports the cell area against 59%.
+     - ``runs/oei_tile_1g_6.rst`` (hold at FF +9.2 ps by sign-off, 58.88%, the per-stage area lines and the five runs before it)
+   * - G-3
+     - The recovery budget came from release 1.1's layout, not the counters' top, and understated the port paths, which lose the whole 111 ps.
+     - medium
+     - The budget table rests on the counters' top; synthesis may take SLVT anywhere from the first pass, no useful skew is used.
+     - the worst path of each class at SS on the grade's top (``runs/oei_top_1g_6.rst``); the load-stream input class stays open there
+   * - G-4
+     - The released constraints carried the period in the crossings' bounds, the ``rst_n`` bound and the tile's 667 ps port budgets, whose written reasons would turn false at 1 GHz, and ``make signoff`` planned neither disk nor memory.
+     - low
+     - Every period-bound value derives from ``core_period`` (1111 ps unless a grade gives ``OEI_CORE_PERIOD``), and the released values come out exactly: the tile's netlist, DEF and GDS and the released top's DEF and GDS rebuild byte-identical, and so does the ECO's DEF at the flow of 4b2ae88, before R6-3 changed its clock stage. ``make signoff`` checks disk and memory first and runs the configurations one after the other.
+     - checksums in ``runs/grade_1g.rst``; ``make check-resources-test`` (fails on a need of 100 TB)
+
+
+Sixth set of cases
+------------------
+
+The sixth set came from reading release 1.2 (commit c1093ff).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The ECO's hand-off model check fails on ``apb_prdata[0]``: the func-mode models' earliest rising arcs lie 8 to 15 ps below flat timing, and the cause was not found.
+     - medium
+     - Cause found, not fixed. Each stage of the path (the last new gate, an ``INVx1`` at 53.4 ps, the 48 um wire at 3.4 ps, the released output buffer at 78.8 ps into 10.3 fF, the port load) times the same in the model writer's session and in flat timing. The gap lies on the paths into the new ``AO331x1`` of that bit through its B pins, a gate that takes one net on two of its inputs twice. The router's timer times such inputs as switching together in flat timing, and the model writer times each arc alone: with that timing turned off in both sessions the gap fell from 14.2 to 1.1 ps. Sizing the gate, the inverter or the buffer, or cutting the wires' resistance, left the gap within 0.6 ps, and a remap of the cone into simpler gates passed the check only because the falling arc then came earliest. The fault stays open.
+     - ``make eco-handoff-check`` on ``oei_top_perf_9`` (fails: 3 faults at SS, 3 at FF, all ``apb_prdata[0]``); the session-by-session comparison in ``runs/oei_top_perf_9.rst``
+   * - R6-2
+     - ``make signoff`` did not run to its end in one call at release 1.2 (a full disk, then a memory kill beside other runs).
+     - medium
+     - The recipe checks the free disk under ``build`` and the available memory before it builds anything (``scripts/check_resources.py``: 40 GB and 20 GB) and fails at once with both figures, and it signs off the five configurations one after the other.
+     - ``make check-resources-test`` (fails on a need of 100 TB), in CI; a whole run of the recipe has not been made yet
+   * - R6-3
+     - The ECO's new APB registers got ``apb_clk`` at 192.8 to 194.7 ps against 103.6 to 110.4 ps for the released ones, so that clock's skew rose to 89 ps.
+     - medium
+     - Cause: ``apb_clk`` has no released clock gate, so the ECO's clock stage hung the new gate on a leaf of the released two-level buffer tree, and the gate and its own two-level tree came on top of both levels (five cells against two). A new gate on a clock without released gates now takes the clock port's net (``flow/oei_top_eco/clock.tcl``). Its tree then ends level with the released one. A second repair on the extracted wires follows in the repair stage, because once the tap had moved the Boys server's ``age[16]`` missed setup by 10 ps routed where the estimate gave +15 ps.
+     - ``make eco-flat-timing`` on ``oei_top_perf_9``: ``apb_clk`` at 111.6 to 122.9 ps, skew 11.4 ps at SS and 6.8 ps at FF (``runs/oei_top_perf_9.rst``)

@@ -73,6 +73,15 @@ proc early_tap {block inst} {
   return [nearest $inst $taps]
 }
 
+# the net of a clock's port, ahead of the released tree's first buffer
+proc port_tap {block root} {
+  set bterm [$block findBTerm $root]
+  if {$bterm eq "NULL"} {
+    error "ECO clock: no port $root"
+  }
+  list $bterm [$bterm getNet]
+}
+
 # released clock gates and flops of each clock, the flops only where no gate drives their net
 set gates {}
 set flops {}
@@ -177,6 +186,9 @@ foreach entry $clock_pins {
     set net [lindex $source 1]
   } elseif {$is_gate && [dict exists $gates $root]} {
     set source [nearest $inst [dict get $gates $root]]
+    set net [lindex $source 1]
+  } elseif {$is_gate} {
+    set source [port_tap $block $root]
     set net [lindex $source 1]
   } else {
     # a flop takes the nearest ungated leaf that has room left, judged by its driver's place, so
@@ -430,7 +442,11 @@ foreach inst [$block getInsts] {
   } elseif {[dict exists $gates $root]} {
     set source [nearest $inst [dict get $gates $root]]
   } else {
-    set source [nearest $inst [lsearch -all -inline -index 3 [dict get $flops $root] 0]]
+    # a clock without released gates has a tree of plain buffers down to its flops. A gate on one
+    # of its leaves adds its own gate and tree behind both levels, and the APB registers ended 85 ps
+    # after the released ones (run oei_top_perf_7), so the gate takes the port's net instead and its
+    # tree ends level with the released one
+    set source [port_tap $block $root]
   }
   set net [lindex $source 1]
   lappend touched_nets [[$iterm getNet] getName] [$net getName]

@@ -60,6 +60,37 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+proc cell_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# nets of added or resized cells lose their wires and are routed again
+proc route_changes {block masters} {
+  global build_dir min_route_layer max_route_layer
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+  puts "ECO repair: $changed nets lose their wires"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/5_repair_drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+}
+
 # released cells are held through the repairs too, whose buffers legalize beside them
 set held {}
 foreach inst [$block getInsts] {
@@ -68,10 +99,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -86,26 +114,33 @@ dict for {inst status} $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
+route_changes $block $masters
 
-# nets of added or resized cells lose their wires and are routed again
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr changed
-    }
-  }
+# the same repairs once more on the extracted wires. The estimates ahead of routing can miss new
+# paths, and once the APB gate's tap had moved the Boys server's age[16] met by 15 ps on them and
+# missed by 10 ps routed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_repair_routed.spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $build_dir/5_repair_routed.spef
 }
-puts "ECO repair: $changed nets lose their wires"
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/5_repair_drc.rpt \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+set_dont_touch [get_cells $old_cells]
+set_dont_touch [get_nets $old_nets]
+dict for {inst status} $held {
+  $inst setPlacementStatus LOCKED
+}
+set masters [cell_masters $block]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+unset_dont_touch [get_cells $old_cells]
+unset_dont_touch [get_nets $old_nets]
+detailed_placement -max_displacement $eco_max_displacement
+dict for {inst status} $held {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+route_changes $block $masters
 set antenna_nets [check_antennas -report_file $build_dir/reports/5_repair_antenna.rpt]
 puts "ECO repair: $antenna_nets nets break the antenna rules"
 save_stage 5_repair
