@@ -75,3 +75,11 @@ oei_tile_1g_5,tile,final,30.10,0,9.42,0,0,6667,38116,1f3b32c,"hold cells freed f
 oei_tile_1g_signoff_1,tile,signoff,36.6,,8.8,,0,6625,38116,1f3b32c (layout of oei_tile_1g_5),"signoff run signoff/oei_tile_1g.toml --record -j 4: SIGNOFF PASS, 28 checks, 1,236 s; its pins were the pin placer's, not the released tile's"
 oei_tile_1g_6,tile,final,36.04,0,10.07,0,0,6652,37550,a011ec1,"as _5 with the released tile's pins: abstract equal to the released LEF; 58.88%"
 oei_tile_1g_signoff_2,tile,signoff,43.5,,9.2,,0,6609,37550,a011ec1 (layout of oei_tile_1g_6),"signoff run signoff/oei_tile_1g.toml --record -j 4: SIGNOFF PASS, 28 checks, 1,137 s; latency 162.6 ps, skew 37.5 ps, IR 0.47%, 6.12 mW"
+oei_top_1g_1,top,final,-89.5,,-0.5,0,0,,,uncommitted on 1f3b32c,"1 GHz top on tile oei_tile_1g_5, hold cells freed at the top too; flat: clk 541.4 to 599.4 ps, load_valid to u_load.address[2] -89.5 ps (hold cells up to 114 ps at SS on it)"
+oei_top_1g_2,top,final,-69.6,,,0,0,,,uncommitted on 1f3b32c,"gates moved amid their registers, no hold cells at the top: clk 553.0 to 613.7 ps, res_ready -36.9 ps"
+oei_top_1g_3,top,final,-95.0,,-12.4,0,0,,59899,uncommitted on 1f3b32c,"gates one trunk stage nearer the root, hold repair on SLVT buffers alone: SLVT 39.0% (over 28%), clk 564.6 to 629.1 ps"
+oei_top_1g_4,top,final,-13.6,,-5.6,0,0,,54489,uncommitted on a011ec1,"tile oei_tile_1g_6 with the released pins, the committed flow: clk 552.5 to 613.5 ps, acc loop +69.2 ps in every tile"
+oei_top_1g_5,top,final,-251.0,,,0,0,,,uncommitted on a011ec1,"as _4 with the gates amid their registers: clk 595.4 to 675.1 ps; not kept"
+oei_top_1g_6,top,final,-13.6,,-5.6,0,0,,54489,e269c77,"the committed flow again, final DEF equal to oei_top_1g_4's (6925c615); SLVT 23.2%; scan shift 24 of 24 chains; 10.86 mW a tile on the workload at 1 ns"
+oei_top_1g_signoff_1,top,signoff,-26.7,,12.1,,0,286953,54489,52c1166 (layout of oei_top_1g_6),"signoff run signoff/oei_top_1g.toml --record -j 8: SIGNOFF FAIL, 29 passed, slack failed (load stream inputs, 42 ends); latency 545.6 ps, skew 75.3 ps, IR 1.34%, 220.2 mW, uops 15.157 scaled, Boys latency 9, perf mismatches 0; 3,912 s"
+oei_top_perf_9,top,eco,21.2,0,10.2,0,0,,,23d4014,"R6-3: the APB gate on apb_clk's port net and a second repair on extracted wires; flat: apb_clk 111.6 to 122.9 ps, skew 11.4/6.8 ps at SS/FF; clk 516.9 to 590.1 ps; model check 3 faults at SS and 3 at FF on apb_prdata[0]"

@@ -43,6 +43,38 @@ oei_top,synth_cells,26438
 oei_top,timed_endpoints,42465
 oei_top,uops_per_cycle_at_16_tiles,15.1257
 oei_top,wire_length_um,1.7321e+06
+oei_top_1g,bench_boys_latency_max,9
+oei_top_1g,bench_boys_latency_model,9
+oei_top_1g,bench_boys_latency_worst,48
+oei_top_1g,bench_boys_latency_worst_model,48
+oei_top_1g,bench_boys_lookups,2394
+oei_top_1g,bench_boys_lookups_model,2394
+oei_top_1g,bench_boys_waits,2223
+oei_top_1g,bench_boys_waits_model,2223
+oei_top_1g,bench_cycles,53627
+oei_top_1g,bench_cycles_model,53520
+oei_top_1g,bench_perf_compared,5
+oei_top_1g,bench_perf_cycles,53520
+oei_top_1g,bench_perf_mismatches,0
+oei_top_1g,bench_tiles,14
+oei_top_1g,bench_uops,709758
+oei_top_1g,bench_uops_model,709758
+oei_top_1g,bench_uops_per_cycle,13.262
+oei_top_1g,bench_uops_per_cycle_model,13.262
+oei_top_1g,cell_area_um2,7518.12
+oei_top_1g,core_area_um2,281186
+oei_top_1g,die_area_um2,286953
+oei_top_1g,excepted_endpoints,20792
+oei_top_1g,exceptions,22
+oei_top_1g,hold_slack_ns,0.012064
+oei_top_1g,max_delays_ns,22.6786
+oei_top_1g,period_ns,1
+oei_top_1g,power_mw,220.241
+oei_top_1g,setup_slack_ns,-0.026724
+oei_top_1g,synth_cells,28781
+oei_top_1g,timed_endpoints,45500
+oei_top_1g,uops_per_cycle_at_16_tiles,15.1566
+oei_top_1g,wire_length_um,1.75938e+06
 oei_top_eco,bench_boys_latency_max,9
 oei_top_eco,bench_boys_latency_model,9
 oei_top_eco,bench_boys_latency_worst,48
