@@ -249,6 +249,13 @@ Sign-off's power check simulated the bench's workload run (``test=workload``, (d
 
 Cell counts for the Vt mix leave out taps, fill and decaps. The top's share fell from 20.5% in run ``oei_top_final_7`` to 13.6%, and both levels are well inside the 28% limit. Leakage by flavour is in the power record: SLVT, 4.0% of the cells, gives 84% of the cells' leakage at TT.
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade (``make GRADE=1g``) fits the same slot. Its top's abstract, ``views/oei_top_1g/oei_top.lef``, is the same file as ``views/oei_top/oei_top.lef``, so placement, pins, obstructions and supplies are as above, and so are the port budgets in nanoseconds (load stream 450 ps, result stream 500 ps, APB 4 ns). The reset, test and core scan ports take 40% of the 1 ns cycle, 400 ps, where the released top gives them 445 ps. Its timing models are in ``views/oei_top_1g/``, and ``make GRADE=1g handoff-built`` builds them with the rest of the package in ``build/handoff_1g/``.
+
+The chip must time the grade with a 1.000 ns core clock. Flat timing of the grade's top (run ``oei_top_1g_6``) puts ``clk`` at 552.5 to 613.5 ps at SS, later than the released top's 528.4 to 586.8 ps, with a skew of 61.0 ps, and the mean arrival that the port budgets count from moves with it. Sign-off gives the grade's top 220.2 mW at TT on the workload, with each tile at 10.87 mW. The grade's top is not signed off: its load stream inputs miss setup at SS by up to 26.7 ps (Open items).
+
 Open items
 ----------
 
@@ -276,6 +283,10 @@ These are the known weaknesses of the block as delivered, with the run or record
      - flat timing of ``oei_top_final_8``
    * - ECO's top (release 1.2): the model of func mode reads the earliest arrivals at ``apb_prdata[0]`` 8 to 15 ps below flat timing (clock-to-output from ``apb_clk`` and the arcs from ``apb_paddr[2]`` to ``[4]``), outside the hand-off tolerance of 5 ps. The model is the earlier, so a receiver's hold check on it is pessimistic there; its setup arcs agree.
      - ``make eco-handoff-check``; ``runs/oei_top_perf_7.rst``; Design review, E-8
+   * - ECO's top: the cause of that gap is the router's joint timing of two gate inputs that carry one net, which flat timing applies and the model writer does not (layout ``oei_top_perf_9``, 3 faults at SS and 3 at FF). Its ``apb_clk`` registers now end within 11.4 ps of each other.
+     - ``runs/oei_top_perf_9.rst``; Design review, R6-1 and R6-3
+   * - 1 GHz grade: the top misses setup at SS by 26.7 ps on the load stream inputs, flat timing gives hold at FF of -5.6 ps on ``res_ready``, and ``clk`` reaches flops at up to 613.5 ps, against 595 ps.
+     - ``oei_top_1g_signoff_1``; ``runs/oei_top_1g_6.rst``; ``signoff/pending``
    * - ECO's top: the clock gates of the Boys server's ages and of the counters hang on tile-column taps behind pad buffers set by hand, and their flops end 20 to 30 ps before the released registers under the same region's gates. A change to the trunk must check them again.
      - ``make eco-flat-timing``; ``runs/oei_top_perf_7.rst``; Design review, E-7
 
