@@ -97,7 +97,7 @@ Sign-off of this layout is ``oei_tile_1g_signoff_2``: ``signoff run signoff/oei_
 
 The abstract is the released tile's: ``views/oei_tile_1g/oei_tile.lef`` and the released build's ``build/oei_tile/views/oei_tile.lef`` were compared with ``cmp`` and are the same file, so outline, pins and obstructions agree. The timing views differ, as they should.
 
-Not checked here
-----------------
+Views against the routed tile
+-----------------------------
 
-The tile's views were not compared with its routed timing (``make records-tile-views`` for the grade), and the top's flat timing of this tile is in the top's run record.
+``make GRADE=1g records-tile-views`` compares every arc of the slow and fast views with the routed tile's own timing in sessions that read no view: 336 setup and hold arcs and 160 clock-to-output arcs a corner, the largest gap 0.48 ps at SS (``red_valid``), against the 5 ps tolerance, and the clock tree paths equal. The top's flat timing of this tile is in the top's run record.
