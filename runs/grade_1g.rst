@@ -53,11 +53,13 @@ Sign-off
      - ``oei_tile_1g_signoff_2`` (a011ec1, ``--record -j 4``)
      - SIGNOFF PASS, 28 checks
    * - ``oei_top_1g``
-     - ``oei_top_1g_signoff_1`` (52c1166, ``--record -j 8``)
-     - see below
+     - ``oei_top_1g_signoff_1`` (52c1166, ``--record -j 8``, 3,912 s)
+     - SIGNOFF FAIL: 29 checks pass, the slack check fails on setup at SS (-26.7 ps, load stream inputs, 42 ends); the row now stands in ``signoff/pending``, and no run has been made with it
    * - ``oei_top_eco`` on ``oei_top_perf_9``
-     - ``oei_top_eco_signoff_4`` (23d4014, ``--record -j 6``)
-     - see below
+     - ``oei_top_eco_signoff_4`` (23d4014, ``--record -j 6``, 5,281 s, beside the grade's top)
+     - SIGNOFF PASS, 31 checks: setup +18.0 ps, hold +17.8 ps, clock skew 66.9 ps (82.1 ps on ``oei_top_perf_7``); frozen: 3,395 cells added, 212 removed, none resized or moved, 7,041 nets rerouted; 15.157 micro-ops a cycle scaled, Boys latency 9, 0 mismatches
+
+After the ECO's whole run, ``make eco-handoff-test`` passed (each of the ECO's hand-off checks fails on its spoiled input) and the files check passed on the rebuilt package; the model checks still fail on ``apb_prdata[0]`` (R6-1). ``make GRADE=1g handoff-check`` on the grade's top passes the abstract, files and SDC checks and the FF model checks, and fails one arc at SS in each mode (``apb_pwdata[1]``, +6.11 ps).
 
 ``make signoff`` was not run in one call for the five configurations, and ``signoff run --release`` was not run for any of them. Release 1.3 is not made.
 

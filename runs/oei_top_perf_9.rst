@@ -54,7 +54,7 @@ A new gate on a clock without released gates now takes the clock port's net, ahe
      - 55.7 ps
      - 6.8 ps
 
-In the scratch build, ``signoff run signoff/oei_top_eco.toml --only electrical,frozen,slack,clocks -j 4`` passed all four checks: cells added 3,409 (goal 5,226), removed 212, resized 0, moved 0, 7,180 nets rerouted; setup +17.7 ps, hold +17.8 ps, sign-off's clock skew 68.5 ps (82.1 ps on ``oei_top_perf_7``). The swept set is the same 212 gates, so the ``[frozen]`` except list is unchanged. This run's own sign-off is the whole run ``oei_top_eco_signoff_4``.
+In the scratch build, ``signoff run signoff/oei_top_eco.toml --only electrical,frozen,slack,clocks -j 4`` passed all four checks: cells added 3,409 (goal 5,226), removed 212, resized 0, moved 0, 7,180 nets rerouted; setup +17.7 ps, hold +17.8 ps, sign-off's clock skew 68.5 ps (82.1 ps on ``oei_top_perf_7``). The swept set is the same 212 gates, so the ``[frozen]`` except list is unchanged. This run's own sign-off, the whole run ``oei_top_eco_signoff_4`` at 23d4014, gives SIGNOFF PASS with 31 checks: setup +18.0 ps, hold +17.8 ps, sign-off's clock skew 66.9 ps and port skew 28.0 ps; frozen: 3,395 cells added, 212 removed, none resized or moved, 7,041 nets rerouted.
 
 The model gap at apb_prdata[0]
 ------------------------------
@@ -98,4 +98,4 @@ The gap lies on the paths that enter the new ``AO331x1`` through its B pins (``a
 Not checked here
 ----------------
 
-Scan shift and equivalence of this layout were not run before its whole sign-off run. The model check's result on this layout is from ``make eco-handoff-check`` below the hand-off section of ``runs/grade_1g.rst``.
+Scan shift and equivalence of this layout were not run before its whole sign-off run. ``make eco-handoff-check`` on this layout's package fails the func model checks on ``apb_prdata[0]`` alone, 3 faults at SS (-8.9, -11.3, -16.0 ps) and 3 at FF (-8.1, -8.1, -7.8 ps); the abstract, files, SDC and shift model checks pass, and ``make eco-handoff-test`` passes.

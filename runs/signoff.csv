@@ -93,17 +93,17 @@ oei_top_eco,bench_uops,709758
 oei_top_eco,bench_uops_model,709758
 oei_top_eco,bench_uops_per_cycle,13.262
 oei_top_eco,bench_uops_per_cycle_model,13.262
-oei_top_eco,cell_area_um2,7874.98
+oei_top_eco,cell_area_um2,7877.37
 oei_top_eco,core_area_um2,281186
 oei_top_eco,die_area_um2,286953
 oei_top_eco,excepted_endpoints,20792
 oei_top_eco,exceptions,22
-oei_top_eco,hold_slack_ns,0.01785
-oei_top_eco,max_delays_ns,22.8735
+oei_top_eco,hold_slack_ns,0.017848
+oei_top_eco,max_delays_ns,22.8545
 oei_top_eco,period_ns,1.111
 oei_top_eco,power_mw,193.204
-oei_top_eco,setup_slack_ns,0.017951
+oei_top_eco,setup_slack_ns,0.01798
 oei_top_eco,synth_cells,28894
 oei_top_eco,timed_endpoints,45500
 oei_top_eco,uops_per_cycle_at_16_tiles,15.1566
-oei_top_eco,wire_length_um,1.79131e+06
+oei_top_eco,wire_length_um,1.79159e+06
