@@ -66,4 +66,4 @@ After the ECO's whole run, ``make eco-handoff-test`` passed (each of the ECO's h
 CI
 --
 
-``.ci/run`` takes three new targets: ``grade-1g-tile-early`` (the 1 GHz tile through global placement, its floorplan and scan check, and ``signoff run --early`` with its lock), ``grade-1g-top-early`` (early sign-off of the grade's top on its synthesis netlist) and ``check-resources-test``. The first two were run in the work tree.
+``.ci/run`` takes three new targets: ``grade-1g-tile-early`` (the 1 GHz tile through global placement, its floorplan and scan check, and ``signoff run --early`` with its lock), ``grade-1g-top-early`` (early sign-off of the grade's top on its synthesis netlist) and ``check-resources-test``. At 0edde2b, ``.ci/run`` in a clean clone with an empty ``HOME`` and ``THREADS=4`` passed 14 of 14 targets in 22.1 minutes (``ci_16``), beside the ECO's whole sign-off run at 6 threads, so the machine was not idle. The run before it (``ci_15``, 77f3882) failed ``signoff-function-eco``: sign-off refused a pending row whose key named the ECO's configuration with a check it does not have, and the project's own rows now take keys of their own. In the work tree, with the grade's tile views present, early sign-off of a top's synthesis netlist fails the exceptions check (the shift mode's two ``scan_en`` bounds match no path before scan insertion), for the released top as for the grade's; in CI, where synthesis runs without the tile's views, both pass.

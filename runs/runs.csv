@@ -84,3 +84,4 @@ oei_top_1g_6,top,final,-13.6,,-5.6,0,0,,54489,e269c77,"the committed flow again,
 oei_top_1g_signoff_1,top,signoff,-26.7,,12.1,,0,286953,54489,52c1166 (layout of oei_top_1g_6),"signoff run signoff/oei_top_1g.toml --record -j 8: SIGNOFF FAIL, 29 passed, slack failed (load stream inputs, 42 ends); latency 545.6 ps, skew 75.3 ps, IR 1.34%, 220.2 mW, uops 15.157 scaled, Boys latency 9, perf mismatches 0; 3,912 s"
 oei_top_perf_9,top,eco,21.2,0,10.2,0,0,,,23d4014,"R6-3: the APB gate on apb_clk's port net and a second repair on extracted wires; flat: apb_clk 111.6 to 122.9 ps, skew 11.4/6.8 ps at SS/FF; clk 516.9 to 590.1 ps; model check 3 faults at SS and 3 at FF on apb_prdata[0]"
 oei_top_eco_signoff_4,top,signoff,18.0,,17.8,,0,286953,59961,23d4014 (layout of oei_top_perf_9),"whole run --record -j 6 beside oei_top_1g_signoff_1: SIGNOFF PASS, 31 checks; frozen: 3,395 added, 212 removed, 0 resized, 0 moved, 7,041 nets rerouted; skew 66.9 ps, latency 522.3 ps; 5,281 s"
+ci_16,both,ci,,,,,,,,0edde2b,".ci/run in a clean clone with an empty HOME, THREADS=4, beside the ECO's whole sign-off run at -j 6: 14 of 14 targets passed in 22.1 minutes (signoff-function 491 s, signoff-function-eco 420 s, grade-1g-tile-early 133 s, grade-1g-top-early 59 s); ci_15 at 77f3882 had failed signoff-function-eco on a pending key that named no check"
