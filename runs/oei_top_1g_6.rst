@@ -98,6 +98,52 @@ The worst path of each class at SS (setup) and FF (hold), from ``make GRADE=1g r
 
 Power at TT on the workload at 1 ns (``make GRADE=1g records-power``, ``build/records_1g/power.txt``): 190.9 mW in the cells and the SRAMs' Liberty power, 221.3 mW with the SRAM budgets as sign-off counts them. Each tile draws 10.856 to 10.866 mW, against 9.22 mW at 900 MHz, and the grade's configuration gives sign-off 10.87 mW a tile. Leakage is 1.16 mW in the cells, 686 uW of it in SLVT cells, and 1.16 mW in the SRAM macros. That record was written with the ECO's sign-off figure as its comparison, because the grade's top had no sign-off figure yet.
 
+Sign-off
+--------
+
+``signoff run signoff/oei_top_1g.toml --record -j 8`` at 52c1166 (``oei_top_1g_signoff_1``, 3,912 s) gives SIGNOFF FAIL: 29 checks pass, and the slack check fails on setup at SS alone.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/SS: -0.026724 ns (at least 0), load_data[8] to u_load.address[0]$_DFFE_PP_/D; 42 of 19389 endpoints miss, by 0.1478 ns in all
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF FAIL oei_top_1g (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ECO's top at 900 MHz (``oei_top_eco_signoff_3``)
+     - This run
+   * - setup at SS / TT / FF, func
+     - +18.0 ps at the worst corner
+     - -26.7 / +113.8 / +180.4 ps
+   * - hold at SS / TT / FF, func and shift
+     - +17.9 ps at the worst corner
+     - +41.4 / +32.1 / +12.1 ps
+   * - clock latency / skew / port skew
+     - 522.2 / 82.1 ps
+     - 545.6 / 75.3 / 49.3 ps
+   * - static drop
+     - 1.29%
+     - 1.34%
+   * - power at TT on the workload / leakage
+     - 193.2 mW
+     - 220.2 / 1.48 mW
+   * - micro-ops a cycle scaled to 16 tiles / Boys latency / counter mismatches
+     - 15.157 / 9 / 0
+     - 15.157 / 9 / 0
+   * - coverage of lines / branches; mutants caught
+     - see ``oei_top_eco_signoff_3``
+     - 99.86% / 99.79%; 90%
+   * - DRC windows, router violations
+     - clean
+     - 0, 0
+
+The four-state check after reset runs on the same patched RTL as the ECO's (``make eco-xprop-check``, in CI) and passes.
+
 Causes of what is open
 ----------------------
 
