@@ -21,7 +21,7 @@ Each was built again in the work tree's build from the changed constraints and f
      - Built at
    * - tile synthesis netlist
      - ``fbacc00d0958cd77...``
-     - 6c43d9c (twice more at later flows, the same)
+     - 6c43d9c
    * - tile ``final.def``
      - ``a52dfe117db8e154...``
      - 6c43d9c, and again at e269c77
