@@ -21,13 +21,13 @@ Each was built again in the work tree's build from the changed constraints and f
      - Built at
    * - tile synthesis netlist
      - ``fbacc00d0958cd77...``
-     - 6c43d9c
+     - the work tree before 6c43d9c, with its constraints
    * - tile ``final.def``
      - ``a52dfe117db8e154...``
-     - 6c43d9c, and again at e269c77
+     - the work tree before 6c43d9c, and again at e269c77
    * - tile ``final.gds``
      - ``cac2f3f1a4294fc2...``
-     - 6c43d9c, and again at e269c77
+     - the work tree before 6c43d9c, and again at e269c77
    * - released top ``final.def``
      - ``34202c4dbc6b6216...``
      - e269c77 (5 threads)
