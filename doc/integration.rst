@@ -175,7 +175,7 @@ Each reset is registered in its own domain, and that register gates ``load_ready
 Registers and streams
 ---------------------
 
-The management processor drives the block over APB without wait states. The register file holds an identification word, a control register with ``START`` and ``CLEAR``, a status register (``BUSY``, ``DONE``, ``OVERFLOW``, ``ABORTED``, ``REJECTED``), an interrupt enable, the job descriptor from 0x010 to 0x034 (operator and shell classes, counts, accumulator window, tags and the multipole origin) and the element count of the last job. Reads of unlisted addresses, writes to read-only registers and writes to the descriptor while ``BUSY`` is set are answered with ``apb_pslverr``. The full map is in Interface, APB registers.
+The management processor drives the block over APB without wait states. The register file holds an identification word, a control register with ``START`` and ``CLEAR``, a status register (``BUSY``, ``DONE``, ``OVERFLOW``, ``ABORTED``, ``REJECTED``), an interrupt enable, the job descriptor from 0x010 to 0x034 (operator and shell classes, counts, accumulator window, tags and the multipole origin) and the element count of the last job. Accesses to unlisted addresses, writes to read-only registers and writes to the descriptor while ``BUSY`` is set are answered with ``apb_pslverr``. The full map is in Interface, APB registers.
 
 A job runs as follows:
 

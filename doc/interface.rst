@@ -133,7 +133,7 @@ All ports except ``clk`` and ``apb_clk`` are synchronous to the clock named in t
 APB registers
 -------------
 
-Accesses take no wait states. A read of an address that is not listed returns 0 with ``apb_pslverr`` high. A write to a read-only register, or to ``JOB`` to ``ORIGIN_Z_HI`` while ``STATUS.BUSY`` is set, is ignored and answered with ``apb_pslverr`` high.
+Accesses take no wait states. An access to an address that is not listed is answered with ``apb_pslverr`` high, and a read returns 0. Bits outside the fields read 0. A write to a read-only register, or to ``JOB`` to ``ORIGIN_Z_HI`` while ``STATUS.BUSY`` is set, is ignored and answered with ``apb_pslverr`` high.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Accesses take no wait states. A read of an address that is not listed returns 0 
    * - 0x004
      - ``CTRL``
      - WO
-     - [0] ``START``: write 1 to start the job described. [1] ``CLEAR``: write 1 to clear ``DONE``, ``ABORTED``, ``OVERFLOW`` and ``REJECTED``. Reads return 0.
+     - [0] ``START``: write 1 to start the job described. [1] ``CLEAR``: write 1 to clear ``DONE``, ``ABORTED``, ``OVERFLOW`` and ``REJECTED``. ``START`` clears no status bit. Written together, ``CLEAR`` acts before ``START``. Reads return 0.
    * - 0x008
      - ``STATUS``
      - RO
@@ -216,9 +216,9 @@ The rules where loads meet other traffic are:
 
 - A data beat is written in the cycle after it is accepted. Words are written in address order and wrap at 255.
 - Loading a table or buffer clears its tag's valid bit when the header is accepted. The tag becomes valid when the beat marked ``load_last`` is written and exactly the word count was received. A packet cut short, or with beats beyond its count, leaves the tag invalid and its extra beats are dropped.
-- A header with an unknown kind, an index out of range or a count of 0 is accepted and its packet is dropped up to ``load_last``.
+- A header with an unknown kind, an index out of range or a count of 0 or above 256 is accepted and its packet is dropped up to ``load_last``.
 - A ``load_first`` beat in mid-packet ends the old packet, which is left invalid, and starts a new one.
-- While a job runs, a packet into a table or buffer that the job reads waits after its header: ``load_ready`` stays low until the job has read its last word. Packets into other buffers go on.
+- While a job runs, a packet into a table or buffer that the job reads waits after its header: ``load_ready`` stays low until the job has read its last word. Packets into other buffers are not held, but a waiting packet holds every beat behind it.
 - After ``rst_n`` is released, beats are accepted and dropped until a beat with ``load_first`` arrives.
 
 Job admission
@@ -227,8 +227,8 @@ Job admission
 A started job waits, with ``BUSY`` set, until all of the following hold, and then runs:
 
 - the pair table named in ``JOB`` has a valid tag equal to ``TAG[7:0]``
-- for nuclear attraction, the charge buffer named has a valid tag equal to ``TAG[15:8]``, and all three Boys tables have been loaded completely since the last ``rst_n``
-- a result buffer is free, that is, it holds no results that have not been streamed out
+- for nuclear attraction, the charge buffer named has a valid tag equal to ``TAG[15:8]``, and all three Boys tables hold complete loads (a header into a table clears this until its packet completes)
+- a result buffer is free once the result unit has read the last element of its job out of it (up to two beats of that job may still wait at the output)
 
 Result stream
 -------------
@@ -247,7 +247,7 @@ Each reset takes effect at the first rising edge of its own clock after the rese
    * - Event
      - Outcome
    * - ``rst_n`` alone
-     - The core is cleared: tables' tag valid bits, the running job, results not yet streamed. ``load_ready`` and ``res_valid`` are low from the first ``clk`` edge after ``rst_n`` falls until the release. After release the load unit drops beats up to the next ``load_first``. In the APB domain a running job ends with ``STATUS.ABORTED`` set and ``BUSY`` clear, which raises ``apb_irq`` when enabled.
+     - The core is cleared: tables' tag valid bits, the running job, results not yet streamed. ``load_ready`` and ``res_valid`` are low from the first ``clk`` edge after ``rst_n`` falls until the release. After release the load unit drops beats up to the next ``load_first``. In the APB domain a running job ends with ``STATUS.ABORTED`` set and ``BUSY`` clear, which raises ``apb_irq`` when enabled. A ``START`` written while the core is in reset, or within three ``apb_clk`` cycles after its reset ends, may also end at once with ``ABORTED`` set and ``BUSY`` clear.
    * - ``apb_rst_n`` alone
      - The APB registers are cleared. ``apb_pready`` is low from the first ``apb_clk`` edge after ``apb_rst_n`` falls until the release. A job that was running finishes and streams its results, but its completion is not reported. ``STATUS.BUSY`` reads 1 after the release until the core has confirmed that it is idle.
    * - both
