@@ -22,7 +22,7 @@ Floating point
 Accumulators
 ------------
 
-Each tile holds four accumulators. An accumulator is a 128-bit two's complement value ``acc``, a 12-bit two's complement wrap count ``wrap`` and a sticky overflow flag. Its value is ``wrap * 2^128 + acc``, in units of 2\ :sup:`W`, where ``W`` is the window exponent set by ``SETW``.
+Each tile holds four accumulators. An accumulator is a 128-bit two's complement value ``acc``, a 14-bit two's complement wrap count ``wrap`` and a sticky overflow flag. Its value is ``wrap * 2^128 + acc``, in units of 2\ :sup:`W`, where ``W`` is the window exponent set by ``SETW``.
 
 An ``ACC`` of ``a`` whose lane is enabled acts as follows.
 
@@ -30,7 +30,7 @@ An ``ACC`` of ``a`` whose lane is enabled acts as follows.
 - If ``a`` is a NaN or an infinity, or ``|a| * 2^-W >= 2^127``, the overflow flag is set and nothing is added.
 - Otherwise the contribution ``c`` is ``a * 2^-W`` truncated toward zero to an integer. Bits below the window are lost, so each contribution errs toward zero by less than one unit.
 - ``acc`` becomes ``acc + c`` modulo 2\ :sup:`128`. If the signed addition overflows, ``wrap`` is incremented for a positive overflow and decremented for a negative one, one cycle later.
-- ``wrap`` saturates at -2048 and +2047. A step that would pass either bound sets the overflow flag instead.
+- ``wrap`` saturates at -8192 and +8191. A step that would pass either bound sets the overflow flag instead.
 
 A read-out delivers ``acc``, ``wrap`` and the flag, and clears all three.
 

@@ -111,8 +111,8 @@ Second set of cases
    * - R2-6
      - With alternating-sign charges, even tiles sum only positive and odd tiles only negative terms, so a 4-bit wrap count saturates although the total is near zero. The reduction bus had no field for the count.
      - medium
-     - A 12-bit wrap count, which no permitted job can saturate, carried on the reduction bus.
-     - ``test=overflow``
+     - A 14-bit wrap count, carried on the reduction bus. A tile takes at most 14,592 contributions below 2\ :sup:`127` to one element in a permitted job, at most 7,296 wraps, so no permitted job can saturate it.
+     - ``test=overflow``, ``test=wrap_count``, the tile testbench's ``part=saturate``
 
 Third set of cases
 ------------------

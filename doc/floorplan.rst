@@ -71,18 +71,18 @@ The spine's height is set by the wires that run along it just west of the midpoi
      - 324
    * - the same, midpoint to the west tile columns
      - 324
-   * - read-out of the west tiles, one merged bus of 142 for each row
-     - 284
+   * - read-out of the west tiles, one merged bus of 144 for each row
+     - 288
    * - read-out, midpoint to the reduction
-     - 142
+     - 144
    * - Boys requests of the six tiles east of the midpoint column, 10 each
      - 60
    * - scan chains from tile to tile, eight for each row
      - 16
    * - total
-     - 1,150
+     - 1,156
 
-Three horizontal layers carry them. M2 has 7.5 tracks in each 0.27 um row, of which the two rails take two, which leaves 20.4 tracks per micron of spine height. M4 gives 20.8 and M6 gives 14.5 after the grid's M6 straps, 55.7 tracks per micron in all. The spine's own registers and repeaters, pin access at the tile edges and the clock trunk are allowed 60% of these, so the wires along the spine get 22.3 tracks per micron and need 51.6 um. The spine is 56.16 um (208 rows), above the specification's floor of 45 um.
+Three horizontal layers carry them. M2 has 7.5 tracks in each 0.27 um row, of which the two rails take two, which leaves 20.4 tracks per micron of spine height. M4 gives 20.8 and M6 gives 14.5 after the grid's M6 straps, 55.7 tracks per micron in all. The spine's own registers and repeaters, pin access at the tile edges and the clock trunk are allowed 60% of these, so the wires along the spine get 22.3 tracks per micron and need 51.8 um. The spine is 56.16 um (208 rows), above the specification's floor of 45 um.
 
 Channels
 --------

@@ -328,7 +328,7 @@ The tile ``oei_tile`` registers every input except ``clk``, ``scan_en`` and ``te
      - Boys row request
    * - ``red_valid``, ``red_data``, ``red_wrap``, ``red_overflow``
      - out
-     - 1, 128, 12, 1
+     - 1, 128, 14, 1
      - accumulator read-out
 
 Micro-ops

@@ -62,8 +62,8 @@ Four buses run along the spine from the control region to the tiles. Their laten
      - valid, kind, tile, broadcast, beat, buffer, address, lane set, 256 data bits
    * - reduction
      - tiles to west
-     - 142
-     - valid, 128-bit accumulator, 12-bit wrap count, overflow
+     - 144
+     - valid, 128-bit accumulator, 14-bit wrap count, overflow
    * - Boys request
      - each tile to the server
      - 10 per tile
@@ -95,9 +95,9 @@ A tile is one lane. Every input except ``clk``, ``scan_en`` and ``test_mode`` is
    * - FP64 multiplier and adder
      - four pipeline stages each, six cycles from issue to a readable result
    * - accumulator bank
-     - 4 x (128-bit value, 12-bit wrap count, overflow flag), with a two-stage aligner
+     - 4 x (128-bit value, 14-bit wrap count, overflow flag), with a two-stage aligner
 
-The accumulator update is one cycle by architecture, because back-to-back contributions may target the same accumulator. The aligner is pipelined ahead of it, so the loop holds only the select of one of four accumulators, the 128-bit add and the write-back. The wrap count is updated a cycle later from the add's signed overflow, outside the loop. The count travels with the accumulator to the reduction, so the cross-tile sum is exact and does not depend on how the work was split. Its 12 bits cover every permitted job, because a contribution is below 2\ :sup:`127` in magnitude and a tile takes at most 4,000 contributions to one element in a job (Schedules).
+The accumulator update is one cycle by architecture, because back-to-back contributions may target the same accumulator. The aligner is pipelined ahead of it, so the loop holds only the select of one of four accumulators, the 128-bit add and the write-back. The wrap count is updated a cycle later from the add's signed overflow, outside the loop. The count travels with the accumulator to the reduction, so the cross-tile sum is exact and does not depend on how the work was split. Its 14 bits cover every permitted job. A contribution is below 2\ :sup:`127` in magnitude, so the count moves by one for every two contributions at most. A tile takes at most 14,592 contributions to one element in a job, because a job has up to 64 pairs, tiles 0 to 3 hold 19 of its 256 charges, and a nuclear-attraction element of a (d|d) job has up to 12 terms, each added by its own ``ACC`` (Schedules). That is at most 7,296 wraps of one sign, against the count's bounds of -8,192 and +8,191.
 
 Top
 ---

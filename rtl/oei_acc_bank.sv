@@ -1,4 +1,6 @@
-module oei_acc_bank (
+module oei_acc_bank
+  import oei_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         acc_valid,
@@ -9,7 +11,7 @@ module oei_acc_bank (
   input  logic         rd_en,
   input  logic [1:0]   rd_idx,
   output logic [127:0] rd_acc,
-  output logic [11:0]  rd_wrap,
+  output logic [WRAP_W-1:0] rd_wrap,
   output logic         rd_overflow
 );
 
@@ -132,8 +134,11 @@ module oei_acc_bank (
     end
   end
 
-  // wrap count and sticky flag
-  logic [11:0] wrap [4];
+  // wrap count and sticky flag; the count saturates at its two's complement bounds
+  localparam logic [WRAP_W-1:0] WRAP_MAX = {1'b0, {(WRAP_W - 1){1'b1}}};
+  localparam logic [WRAP_W-1:0] WRAP_MIN = {1'b1, {(WRAP_W - 1){1'b0}}};
+
+  logic [WRAP_W-1:0] wrap [4];
   logic [3:0]  flag;
 
   always_ff @(posedge clk) begin
@@ -143,16 +148,16 @@ module oei_acc_bank (
         flag[i] <= 1'b0;
       end else begin
         if (up_q3[i]) begin
-          if (wrap[i] == 12'h7FF) begin
+          if (wrap[i] == WRAP_MAX) begin
             flag[i] <= 1'b1;
           end else begin
-            wrap[i] <= wrap[i] + 12'd1;
+            wrap[i] <= wrap[i] + WRAP_W'(1);
           end
         end else if (down_q3[i]) begin
-          if (wrap[i] == 12'h800) begin
+          if (wrap[i] == WRAP_MIN) begin
             flag[i] <= 1'b1;
           end else begin
-            wrap[i] <= wrap[i] - 12'd1;
+            wrap[i] <= wrap[i] - WRAP_W'(1);
           end
         end
         if (flag_q3[i]) begin

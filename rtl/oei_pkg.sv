@@ -70,7 +70,7 @@ package oei_pkg;
 
   // accumulator
   localparam int ACC_W = 128;
-  localparam int WRAP_W = 12;
+  localparam int WRAP_W = 14;
 
   // load packet kinds
   localparam logic [3:0] LOAD_BOYS = 4'd0;

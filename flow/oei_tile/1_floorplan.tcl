@@ -39,7 +39,7 @@ proc bus_bits {port width} {
 set west_pins [concat rst_n [bus_bits tile_id 4] uop_valid [bus_bits uop_data 48] \
   feed_valid [bus_bits feed_kind 2] [bus_bits feed_tile 4] feed_bcast [bus_bits feed_beat 2] \
   feed_buf [bus_bits feed_addr 6] feed_setlane [bus_bits feed_data 256]]
-set east_pins [concat red_valid [bus_bits red_data 128] [bus_bits red_wrap 12] red_overflow \
+set east_pins [concat red_valid [bus_bits red_data 128] [bus_bits red_wrap [llength [get_ports red_wrap*]]] red_overflow \
   boys_valid [bus_bits boys_index 8] boys_buf scan_en test_mode [bus_bits scan_in 8] [bus_bits scan_out 8]]
 
 set middle [expr {$die_width / 2}]
