@@ -345,4 +345,4 @@ Signals use M2 to M7, and the clock trunk M6 and M7. Global routing keeps the wh
 Timing across the hierarchy
 ---------------------------
 
-The top is timed flat, with each tile as its routed netlist under its own parasitics, in one session for each corner and mode. The report gives, for every tile instance, the worst setup slack of the accumulator loop (the 128-bit add from ``u_acc_bank.acc`` back to itself), the insertion delay and skew of the flops of every tile and of the top, and the worst setup and hold over the design. A missing section or a figure that cannot be read fails the run. The tile's own clock insertion makes the top's ``clk`` arrive at a tile's pin early by about 175 ps, and the skew between a tile and the top's flops is visible only in this view.
+The top is timed flat, with each tile as its routed netlist under its own parasitics, in one session for each corner and mode. The report gives, for every tile instance, the worst setup slack of the accumulator loop (the 128-bit add from ``u_acc_bank.acc`` back to itself), the insertion delay and skew of the flops of every tile and of the top, and the worst setup and hold over the design. The run fails on a missing section or a figure that cannot be read, and ``make top-flat-timing`` judges each report against the specification: every loop slack must be positive, ``clk`` must reach every flop within 595 ps, each clock's skew over all of its flops must be within 100 ps at both corners, the worst setup and hold must not be negative, and every net must carry parasitics. The tile's own clock insertion makes the top's ``clk`` arrive at a tile's pin early by about 175 ps, and the skew between a tile and the top's flops is visible only in this view.

@@ -97,7 +97,8 @@ $(ECO_TOP_DIR)/final.gds: $(call content,$(TOP_FLOW)/gds.py) $(ECO_TOP_DIR)/fina
 	  --lef $(TOP_TILE_LEF) --gds $(TOP_TILE_GDS) --out $@ > $(ECO_TOP_DIR)/gds.log 2>&1 || { cat $(ECO_TOP_DIR)/gds.log; rm -f $@; exit 1; }
 
 # flat timing across both levels and the scan shift through every chain, as at the released top
-eco-flat-timing: $(foreach corner,slow fast,$(foreach mode,func shift,$(ECO_TOP_DIR)/reports/flat_$(corner)_$(mode).rpt))
+ECO_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(ECO_TOP_DIR)/reports/flat_$(corner)_$(mode).rpt))
+eco-flat-timing: $(ECO_FLAT_REPORTS) $(ECO_FLAT_REPORTS:.rpt=.check)
 
 eco-scan-shift: $(ECO_TOP_DIR)/reports/scan_shift.rpt
 
@@ -108,6 +109,11 @@ $(ECO_TOP_DIR)/reports/flat_%.rpt: $(call content,scripts/flat_timing.tcl) $(ECO
 	  FLAT_TILE_NETLIST=$(TOP_TILE_NETLIST) FLAT_TILE_SPEF=$(call TOP_TILE_SPEF,$(word 1,$(subst _, ,$*))) \
 	  $(call run_pnr,$(call src,$<),$(ECO_TOP_DIR)/flat_$*.log)
 	test -s $@
+
+$(ECO_TOP_DIR)/reports/flat_%.check: $(call content,scripts/flat_timing_check.py flow/oei_top.mk) $(ECO_TOP_DIR)/reports/flat_%.rpt
+	$(TOP_FLAT_CHECK) --report $(ECO_TOP_DIR)/reports/flat_$*.rpt --corner $(word 1,$(subst _, ,$*)) --mode $(word 2,$(subst _, ,$*)) \
+	  --out $@.new
+	mv $@.new $@
 
 $(ECO_TOP_DIR)/reports/scan_shift.rpt: $(call content,scripts/scan_shift) $(ECO_TOP_DIR)/final.v $(TOP_TILE_NETLIST)
 	@mkdir -p $(@D)

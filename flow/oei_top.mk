@@ -16,7 +16,7 @@ TOP_ODB = $(TOP_DIR)/$(1).odb
 TOP_FLOW_INPUTS := $(call content,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/libraries.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(GRADE_SETTINGS))
 
 .PHONY: top-floorplan top-grid top-ir top-ir-test top-place top-cts top-global-route top-route top-eco top-final top-gds \
-	top-flat-timing top-scan-shift top-scan-shift-test top-images clean-top
+	top-flat-timing top-flat-timing-test top-scan-shift top-scan-shift-test top-images clean-top
 
 top-floorplan: $(call TOP_ODB,2_pins)
 
@@ -38,7 +38,10 @@ top-final: $(TOP_DIR)/final.def
 
 top-gds: $(TOP_DIR)/final.gds
 
-top-flat-timing: $(foreach corner,slow fast,$(foreach mode,func shift,$(TOP_DIR)/reports/flat_$(corner)_$(mode).rpt))
+# every session runs before any report is judged, and naming the reports here keeps make from
+# deleting them as intermediate files
+TOP_FLAT_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(TOP_DIR)/reports/flat_$(corner)_$(mode).rpt))
+top-flat-timing: $(TOP_FLAT_REPORTS) $(TOP_FLAT_REPORTS:.rpt=.check)
 
 top-scan-shift: $(TOP_DIR)/reports/scan_shift.rpt
 
@@ -126,6 +129,57 @@ $(TOP_DIR)/reports/flat_%.rpt: $(call content,scripts/flat_timing.tcl) $(TOP_DIR
 	  FLAT_TILE_NETLIST=$(TOP_TILE_NETLIST) FLAT_TILE_SPEF=$(call TOP_TILE_SPEF,$(word 1,$(subst _, ,$*))) \
 	  $(call run_pnr,$(call src,$<),$(TOP_DIR)/flat_$*.log)
 	test -s $@
+
+# the specification's limits on clk through the hierarchy: the latest arrival at any register of
+# either level, and the skew of each clock over all of its registers
+TOP_SPEC_INSERTION_PS := 595
+TOP_SPEC_SKEW_PS := 100
+TOP_FLAT_CHECK = python3 scripts/flat_timing_check.py --insertion-ps $(TOP_SPEC_INSERTION_PS) --skew-ps $(TOP_SPEC_SKEW_PS)
+
+# each report is judged into a file of its own, so that a miss leaves the session's report in place
+$(TOP_DIR)/reports/flat_%.check: $(call content,scripts/flat_timing_check.py flow/oei_top.mk) $(TOP_DIR)/reports/flat_%.rpt
+	$(TOP_FLAT_CHECK) --report $(TOP_DIR)/reports/flat_$*.rpt --corner $(word 1,$(subst _, ,$*)) --mode $(word 2,$(subst _, ,$*)) \
+	  --out $@.new
+	mv $@.new $@
+
+# a good report, written here, must pass, and each copy of it with one figure past its limit, a
+# section left out or a figure the timer could not give must fail
+TOP_FLAT_TEST ?= $(TOP_DIR)/tests/flat_timing
+TOP_FLAT_SAMPLE := 'corner slow' 'mode func' 'unannotated_nets 0' \
+	'acc_loop g_tile[0].u_tile setup_ps 31.0 registers 2048' 'acc_loop g_tile[1].u_tile setup_ps 33.2 registers 2048' \
+	'clock top clk registers 5112 latency_ps 528.4 586.8 skew_ps 58.4' \
+	'clock top apb_clk registers 356 latency_ps 103.6 110.4 skew_ps 6.8' \
+	'clock g_tile[0].u_tile clk registers 2310 latency_ps 541.2 580.3 skew_ps 39.1' \
+	'clock g_tile[1].u_tile clk registers 2310 latency_ps 539.8 578.6 skew_ps 38.8' \
+	'clock_tap col2 registers 2980 latency_ps 531.0 586.8 skew_ps 55.8' \
+	'clock_tap mid registers 2132 latency_ps 528.4 575.1 skew_ps 46.7' \
+	'clock all clk registers 9732 latency_ps 528.4 586.8 skew_ps 58.4' \
+	'clock all apb_clk registers 356 latency_ps 103.6 110.4 skew_ps 6.8' \
+	'worst setup_ps 28.0' 'worst hold_ps 33.6'
+
+# top_flat_spoil NAME SED_EXPRESSIONS FAULT
+define top_flat_spoil
+sed $(2) $(TOP_FLAT_TEST)/good.rpt > $(TOP_FLAT_TEST)/$(1).rpt
+if $(TOP_FLAT_CHECK) --report $(TOP_FLAT_TEST)/$(1).rpt --out $(TOP_FLAT_TEST)/$(1).check > $(TOP_FLAT_TEST)/$(1).log 2>&1; then \
+  echo "the flat timing check passed the report $(1)"; exit 1; fi
+grep $(3) $(TOP_FLAT_TEST)/$(1).log
+endef
+
+top-flat-timing-test:
+	@mkdir -p $(TOP_FLAT_TEST)
+	printf '%s\n' $(TOP_FLAT_SAMPLE) > $(TOP_FLAT_TEST)/good.rpt
+	$(TOP_FLAT_CHECK) --report $(TOP_FLAT_TEST)/good.rpt --corner slow --mode func --out $(TOP_FLAT_TEST)/good.check
+	$(call top_flat_spoil,loop_zero,-e 's/setup_ps 33.2 /setup_ps 0.0 /',"fault: accumulator loop of g_tile\[1\].u_tile: setup +0.0 ps")
+	$(call top_flat_spoil,loop_missing,-e '/^acc_loop g_tile\[1\]/d',"fault: tile g_tile\[1\].u_tile has a clock line but no accumulator loop")
+	$(call top_flat_spoil,late_clock,-e 's/ 586.8 skew_ps 58.4/ 595.1 skew_ps 66.7/',"fault: clk reaches a register of top at 595.1 ps")
+	$(call top_flat_spoil,clock_skew_fast,-e 's/^corner slow/corner fast/' -e 's/ 528.4 586.8 skew_ps 58.4/ 486.0 586.8 skew_ps 100.8/',"fault: clk skew 100.8 ps")
+	$(call top_flat_spoil,apb_clock_skew,-e 's/ 103.6 110.4 skew_ps 6.8/ 103.6 204.0 skew_ps 100.4/',"fault: apb_clk skew 100.4 ps")
+	$(call top_flat_spoil,setup,-e 's/^worst setup_ps 28.0/worst setup_ps -0.1/',"fault: worst setup -0.1 ps")
+	$(call top_flat_spoil,hold,-e 's/^worst hold_ps 33.6/worst hold_ps -0.1/',"fault: worst hold -0.1 ps")
+	$(call top_flat_spoil,unannotated,-e 's/^unannotated_nets 0/unannotated_nets 3/',"fault: 3 nets carry no parasitics")
+	$(call top_flat_spoil,no_hold,-e '/^worst hold_ps/d',"fault: .*section 'worst hold_ps' is missing")
+	$(call top_flat_spoil,no_number,-e 's/setup_ps 31.0 /setup_ps Inf /',"fault: .*cannot read 'acc_loop g_tile\[0\].u_tile setup_ps Inf")
+	@echo "the flat timing check passed the good report and failed on all ten spoiled ones"
 
 # every chain of the routed netlist shifts its pattern through the tiles' netlists
 $(TOP_DIR)/reports/scan_shift.rpt: $(call content,scripts/scan_shift) $(TOP_DIR)/final.v $(TOP_TILE_NETLIST)

@@ -191,13 +191,20 @@ if {[info exists tap_latency(untraced)]} {
   error "flat timing: [llength $tap_latency(untraced)] registers of clk trace to no clock tap"
 }
 
-set all {}
-foreach key [array names latency *,clk] {
-  set all [concat $all $latency($key)]
+# each clock over every register of both levels
+foreach clock {clk apb_clk} {
+  set all {}
+  foreach key [array names latency *,$clock] {
+    set all [concat $all $latency($key)]
+  }
+  if {[llength $all] == 0} {
+    error "flat timing: no register of $clock"
+  }
+  set low [tcl::mathfunc::min {*}$all]
+  set high [tcl::mathfunc::max {*}$all]
+  lappend report [format "clock all %s registers %d latency_ps %.1f %.1f skew_ps %.1f" \
+    $clock [llength $all] $low $high [expr {$high - $low}]]
 }
-set low [tcl::mathfunc::min {*}$all]
-set high [tcl::mathfunc::max {*}$all]
-lappend report [format "clock all clk registers %d latency_ps %.1f %.1f skew_ps %.1f" [llength $all] $low $high [expr {$high - $low}]]
 
 # whole design
 lappend report [format "worst setup_ps %.1f" [number [worst_slack -path_delay max] "worst setup slack"]]
@@ -206,7 +213,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # every section must be there before the report is written
-foreach section {corner mode unannotated_nets acc_loop {clock top} {clock all} {worst setup_ps} {worst hold_ps}} {
+foreach section {corner mode unannotated_nets acc_loop {clock top} {clock all clk} {clock all apb_clk} clock_tap {worst setup_ps} {worst hold_ps}} {
   if {[lsearch -glob $report "$section *"] < 0} {
     error "flat timing: section '$section' is missing"
   }
