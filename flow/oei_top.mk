@@ -145,7 +145,7 @@ $(TOP_DIR)/reports/flat_%.check: $(call content,scripts/flat_timing_check.py flo
 # a good report, written here, must pass, and each copy of it with one figure past its limit, a
 # section left out or a figure the timer could not give must fail
 TOP_FLAT_TEST ?= $(TOP_DIR)/tests/flat_timing
-TOP_FLAT_SAMPLE := 'corner slow' 'mode func' 'unannotated_nets 0' \
+TOP_FLAT_SAMPLE := 'corner slow' 'mode func' 'unannotated_nets 0' 'unloaded_drivers 20' \
 	'acc_loop g_tile[0].u_tile setup_ps 31.0 registers 2048' 'acc_loop g_tile[1].u_tile setup_ps 33.2 registers 2048' \
 	'clock top clk registers 5112 latency_ps 528.4 586.8 skew_ps 58.4' \
 	'clock top apb_clk registers 356 latency_ps 103.6 110.4 skew_ps 6.8' \

@@ -48,16 +48,38 @@ set ::clock_tree_built 1
 read_sdc constraints/oei_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# every routed net must carry parasitics, or the figures below mean nothing
-sta::with_output_to_variable text {report_parasitic_annotation}
-puts $text
-if {![regexp {Not annotated nets\s*[:=]?\s*(\d+)} $text -> missing] && ![regexp {(\d+)\s+unannotated} $text -> missing]} {
+# every driver with a load must carry parasitics, or the figures below mean nothing. A driver
+# that drives nothing (an unused adder output) has no wire to extract, so it is counted apart
+sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> found]} {
   error "flat timing: cannot read the annotation report:\n$text"
+}
+set missing 0
+set unloaded 0
+foreach line [split [lindex [regexp -inline {unannotated drivers\.(.*?)Found \d+ partially} $text] 1] \n] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr unloaded
+      continue
+    }
+  }
+  puts "unannotated driver with a load: $name"
+  incr missing
+}
+if {$missing + $unloaded != $found} {
+  error "flat timing: the annotation report names [expr {$missing + $unloaded}] drivers, not $found:\n$text"
 }
 set report {}
 lappend report "corner $corner"
 lappend report "mode $mode"
 lappend report "unannotated_nets $missing"
+lappend report "unloaded_drivers $unloaded"
 
 proc escape {name} {
   string map {[ \\[ ] \\]} $name
@@ -213,7 +235,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # every section must be there before the report is written
-foreach section {corner mode unannotated_nets acc_loop {clock top} {clock all clk} {clock all apb_clk} clock_tap {worst setup_ps} {worst hold_ps}} {
+foreach section {corner mode unannotated_nets unloaded_drivers acc_loop {clock top} {clock all clk} {clock all apb_clk} clock_tap {worst setup_ps} {worst hold_ps}} {
   if {[lsearch -glob $report "$section *"] < 0} {
     error "flat timing: section '$section' is missing"
   }

@@ -11,12 +11,13 @@ LINES = {
     "corner": re.compile(r"corner (slow|fast)$"),
     "mode": re.compile(r"mode (func|shift)$"),
     "unannotated_nets": re.compile(r"unannotated_nets (\d+)$"),
+    "unloaded_drivers": re.compile(r"unloaded_drivers (\d+)$"),
     "acc_loop": re.compile(r"acc_loop (\S+) setup_ps %s registers (\d+)$" % NUMBER),
     "clock": re.compile(r"clock (\S+) (clk|apb_clk) registers (\d+) latency_ps %s %s skew_ps %s$" % (NUMBER, NUMBER, NUMBER)),
     "clock_tap": re.compile(r"clock_tap (\S+) registers (\d+) latency_ps %s %s skew_ps %s$" % (NUMBER, NUMBER, NUMBER)),
     "worst": re.compile(r"worst (setup|hold)_ps %s$" % NUMBER),
 }
-SECTIONS = ("corner", "mode", "unannotated_nets", "acc_loop", "clock top", "clock all clk", "clock all apb_clk",
+SECTIONS = ("corner", "mode", "unannotated_nets", "unloaded_drivers", "acc_loop", "clock top", "clock all clk", "clock all apb_clk",
             "clock_tap", "worst setup_ps", "worst hold_ps")
 
 
@@ -46,7 +47,7 @@ def read_report(path, faults):
             continue
         kind = line.split()[0]
         fields = match.groups()
-        if kind in ("corner", "mode", "unannotated_nets"):
+        if kind in ("corner", "mode", "unannotated_nets", "unloaded_drivers"):
             key, table, value = kind, report, fields[0]
         elif kind == "acc_loop":
             key, table, value = fields[0], report["loops"], float(fields[1])
@@ -93,6 +94,8 @@ def main():
         lines.append("unannotated nets     %s" % report["unannotated_nets"])
         if int(report["unannotated_nets"]) > 0:
             faults.append("%s nets carry no parasitics" % report["unannotated_nets"])
+    if "unloaded_drivers" in report:
+        lines.append("unloaded drivers     %s, without parasitics since they drive nothing" % report["unloaded_drivers"])
 
     # accumulator loop of every tile
     loops = report["loops"]
