@@ -272,7 +272,7 @@ read_sdc $::env(OEI_TOP_SDC)
 set tile_clock_insertion [tile_insertion $::env(OEI_TILE_LIB) $clock_sink_slew]
 puts [format "tile clock insertion %.1f ps" $tile_clock_insertion]
 
-# taps that come early wait behind pad buffers until every tap reaches the latest one
+# taps that come early wait behind pad buffers until they reach the latest tile tap
 # each round fills only part of the gap, because a tap that overshoots cannot be taken back
 # the tiles' own insertion delay counts at their clock pins
 # the estimate reads each register tree about 20 ps slower than extraction does, and a tile pin,
@@ -288,7 +288,7 @@ proc tap_latency {pins} {
 }
 
 # taps are judged by their registers and tiles. an sram tap is judged by its pin and aims
-# ahead of the latest tap by the sram lead, so that the macro meets its hold without delay cells
+# ahead of the latest tile tap by the sram lead, so that the macro meets its hold without delay cells
 dict for {tap pins} $tap_sinks {
   if {[string match sram* $tap]} {
     continue
@@ -309,17 +309,22 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -allow_congestion
 # coarse pads fill part of each gap, round by round, until no gap holds one. Fine pads then fill
-# what is left, so that no tap stays early by up to two coarse pads, as it did. A fine pad that
-# overshoots makes a new latest tap, and every other tap then follows it, so none is rounded up
+# what is left, so that no tap stays early by up to two coarse pads, as it did
 set pads 0
 set fine 0
 set pad_cell $clock_pad_buffer
 set pad_delay [expr {$clock_pad_delay * $clock_pad_margin}]
 proc add_pads {} {
-  global tap_sinks latency padded latest pad_cell pad_delay fine block clock_sram_lead clock_pad_share
+  global tap_sinks latency padded latest pad_cell pad_delay fine block clock_sram_lead clock_register_lead clock_pad_share
   set any 0
   dict for {tap pins} $tap_sinks {
-    set target [expr {[string match sram* $tap] ? $latest - $clock_sram_lead : $latest}]
+    if {[string match sram* $tap]} {
+      set target [expr {$latest - $clock_sram_lead}]
+    } elseif {[string match tile* $tap]} {
+      set target $latest
+    } else {
+      set target [expr {$latest - $clock_register_lead}]
+    }
     set gap [expr {($target - $latency($tap)) / $pad_delay}]
     set padded($tap) [expr {max(0, int(($fine ? 1.0 : $clock_pad_share) * $gap))}]
     # pads stand beside their tap, so that each drives only the tap
@@ -344,12 +349,20 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
       set gained [expr {$gained + $latency($tap) - $before}]
       incr added $padded($tap)
     }
-    if {![string match sram* $tap]} {
+    # the tiles set the target, so that a register tap that overshoots stays late alone instead of
+    # taking every other tap after it, round by round
+    if {[string match tile* $tap]} {
       set latest [expr {max($latest, $latency($tap))}]
     }
   }
+  # a pad is never taken as faster than its cell's own delay with the margin. A round that gained
+  # little, because other taps moved as the pads were legalized, otherwise sizes the next round for
+  # twice the pads, and its taps overshoot the latest by up to 60 ps (run oei_top_final_10, round 6
+  # at 11.3 ps a pad). At the cell's bare delay one fine pad still went into gaps of 16 to 19 ps and
+  # gained 21, so that the latest tile came 3 ps later each time (run oei_top_final_12)
   if {$added > 0} {
-    set pad_delay [expr {max($clock_pad_margin * $gained / $added, $fine ? 3.0 : 5.0)}]
+    set floor [expr {$clock_pad_margin * ($fine ? $clock_pad_fine_delay : $clock_pad_delay)}]
+    set pad_delay [expr {max($clock_pad_margin * $gained / $added, $floor)}]
   }
   set any [add_pads]
   if {$any == 0 && !$fine} {
@@ -362,7 +375,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
   join_regions
   detailed_placement
   global_route -allow_congestion
-  puts [format "clock pads, round %d: %d %s added at %.1f ps each, latest tap %.0f ps" $round $any \
+  puts [format "clock pads, round %d: %d %s added at %.1f ps each, latest tile tap %.0f ps" $round $any \
     [expr {$fine ? "fine" : "coarse"}] $pad_delay $latest]
   puts "  [join [lmap tap [lsort [dict keys $tap_sinks]] {format %s:%.0f $tap $latency($tap)}]]"
   if {$any == 0} {

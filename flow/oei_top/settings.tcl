@@ -123,6 +123,9 @@ set clock_pad_fine_delay 18.0
 set clock_pad_share 0.6
 set clock_sink_slew 30.0
 set clock_tile_estimate_lead 12.0
+# register taps aim this far ahead of the latest tile, because a pad cannot be taken back and the
+# estimate of a register tree errs by 14 to 20 ps against flat timing (run oei_top_final_11)
+set clock_register_lead 6.0
 set clock_max_skew 60.0
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
