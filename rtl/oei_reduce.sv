@@ -231,7 +231,7 @@ module oei_reduce
     leading = SHIFT_W'(MAG_W);
     for (int g = 0; g < GROUPS; g++) begin
       if (group_busy[g]) begin
-        leading = SHIFT_W'(16 * (GROUPS - 1 - g) + int'(group_leading[g]) - PAD_W);
+        leading = SHIFT_W'(16 * (GROUPS - 1 - g) + int'(group_leading[g]));
       end
     end
   end
