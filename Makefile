@@ -147,7 +147,7 @@ grade-1g-top-early:
 
 CI_TARGETS := xprop-check check-floorplan-test tile-global-place tile-equiv check-floorplan signoff-early-tile \
 	synth-top signoff-early-top signoff-function eco-xprop-check signoff-function-eco grade-1g-tile-early \
-	grade-1g-top-early check-resources-test top-flat-timing-test
+	grade-1g-top-early check-resources-test top-flat-timing-test bench-wrap-count
 
 ci: $(CI_TARGETS)
 

@@ -112,7 +112,7 @@ Second set of cases
      - With alternating-sign charges, even tiles sum only positive and odd tiles only negative terms, so a 4-bit wrap count saturates although the total is near zero. The reduction bus had no field for the count.
      - medium
      - A 14-bit wrap count, carried on the reduction bus. A tile takes at most 14,592 contributions below 2\ :sup:`127` to one element in a permitted job, at most 7,296 wraps, so no permitted job can saturate it.
-     - ``test=overflow``, ``test=wrap_count``, the tile testbench's ``part=saturate``
+     - ``test=overflow``; ``test=wrap_count`` (``make bench-wrap-count``), 41 pairs and 256 charges of alternating sign at one point, where tile 0 takes some 2,069 wraps of one element and every element sums to +0; the tile testbench's ``part=saturate``, 4,100 contributions of just under 2\ :sup:`127` into one accumulator and both bounds of the count
 
 Third set of cases
 ------------------

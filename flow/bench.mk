@@ -6,7 +6,7 @@ BENCH_BOYS_ALL_FIGURES := boys_latency_first boys_latency_all_tiles
 BENCH_LIMIT_ERROR := uncontended Boys lookup took [0-9]* cycles$(comma) limit 8
 BENCH_UOPS_ERROR := the tiles took [0-9]* micro-ops$(comma) expected 1
 
-.PHONY: bench-monitors bench-monitors-test
+.PHONY: bench-monitors bench-monitors-test bench-wrap-count
 
 # the top bench with a monitor bound into every tile; sign-off takes no bench that reaches inside the
 # design, so these runs are the project's own
@@ -42,3 +42,8 @@ bench-monitors-test:
 	$(call bench_fail,boys_all_limit,+test=boys_all +boys_limit=8,$(BENCH_LIMIT_ERROR))
 	$(call bench_fail,workload_uops,+test=workload +uops_expected=1,$(BENCH_UOPS_ERROR))
 	@echo "the tile monitors' checks failed on every bad input"
+
+# the wrap count case runs some 944,000 cycles, far past sign-off's time for a bench, so it runs here
+bench-wrap-count:
+	$(bench_files)
+	$(call bench_pass,wrap_count,+test=wrap_count +watchdog_us=1200,)

@@ -27,6 +27,8 @@ CONSTANT_BITS = [fp64.from_float(c) for c in CONSTANTS]
 
 MASK128 = (1 << 128) - 1
 
+WRAP_BITS = 14
+
 
 class ScheduleError(Exception):
     pass
@@ -67,9 +69,12 @@ class Tile:
 
 
 class Machine:
-    def __init__(self, num_tiles, boys):
+    def __init__(self, num_tiles, boys, wrap_bits=None):
         self.num_tiles = num_tiles
         self.boys = boys
+        wrap_bits = wrap_bits or WRAP_BITS
+        self.wrap_min = -(1 << (wrap_bits - 1))
+        self.wrap_max = (1 << (wrap_bits - 1)) - 1
         self.tiles = [Tile() for _ in range(num_tiles)]
         self.pending = []
         self.busy = {}
@@ -287,7 +292,7 @@ class Machine:
             step = -1
         tile.acc[k] = value & MASK128
         if step:
-            if -2048 <= tile.wrap[k] + step <= 2047:
+            if self.wrap_min <= tile.wrap[k] + step <= self.wrap_max:
                 tile.wrap[k] += step
             else:
                 tile.overflow[k] = True

@@ -76,7 +76,7 @@ def pair_words(op, la, lb, alpha, A, beta, B, ca, cb):
     return [pack([float(v) for v in values[4 * k:4 * k + 4]]) for k in range(4)]
 
 
-def run_job(desc, pair_table, charge_buffer, boys=None, trace=False):
+def run_job(desc, pair_table, charge_buffer, boys=None, trace=False, wrap_bits=None):
     if boys is None:
         boys = boys_tables()
     desc = dict(desc)
@@ -87,7 +87,7 @@ def run_job(desc, pair_table, charge_buffer, boys=None, trace=False):
     desc.setdefault("charges", 1)
     sequencer = Sequencer(desc, pair_table, charge_buffer)
     stream = sequencer.run()
-    machine = Machine(desc["num_tiles"], boys)
+    machine = Machine(desc["num_tiles"], boys, wrap_bits)
     for t, (word, feed, command) in enumerate(stream):
         machine.step(t, word, feed, command)
     for t in range(len(stream), len(stream) + 16):

@@ -5,6 +5,10 @@ module oei_tile_tb;
   localparam int MAX_ROWS = 4096;
   localparam int MAX_EVENTS = 1024;
 
+  // read-outs as {overflow, wrap, value}, with the wrap count sign-extended to 16 bits in the case files
+  localparam int READOUT_W = ACC_W + WRAP_W + 1;
+  localparam int WRAP_FIELD = 16;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic [3:0] tile_id = '0;
@@ -26,7 +30,7 @@ module oei_tile_tb;
   logic boys_buf;
   logic red_valid;
   logic [127:0] red_data;
-  logic [11:0] red_wrap;
+  logic [WRAP_W-1:0] red_wrap;
   logic red_overflow;
   logic [7:0] scan_out;
 
@@ -127,14 +131,16 @@ module oei_tile_tb;
 
   task automatic check_readout();
     logic [191:0] expected;
+    logic [WRAP_FIELD-1:0] wrap;
     bit due;
     expected = readouts[next_readout];
+    wrap = WRAP_FIELD'(signed'(red_wrap));
     due = next_readout < int'(meta[1]) && int'(expected[191:160]) == sample;
     if (red_valid !== due) fail($sformatf("red_valid is %b, expected %b", red_valid, due));
     if (due) begin
-      if (red_data !== expected[127:0] || red_wrap !== expected[139:128] || red_overflow !== expected[140])
+      if (red_data !== expected[127:0] || wrap !== expected[143:128] || red_overflow !== expected[144])
         fail($sformatf("read-out %0d gives %h wrap %h overflow %b, model %h wrap %h overflow %b", next_readout,
-                       red_data, red_wrap, red_overflow, expected[127:0], expected[139:128], expected[140]));
+                       red_data, wrap, red_overflow, expected[127:0], expected[143:128], expected[144]));
       next_readout++;
     end
   endtask
@@ -154,7 +160,7 @@ module oei_tile_tb;
   endtask
 
   initial begin
-    #(200.0 * 1000.0);
+    #(400.0 * 1000.0);
     fail("watchdog");
   end
 
@@ -218,7 +224,7 @@ module oei_tile_tb;
 
   bit watching = 1'b0;
   int window = 0;
-  logic [140:0] readouts_seen [$];
+  logic [READOUT_W-1:0] readouts_seen [$];
   logic [8:0] requests_seen [$];
   logic [63:0] operand [16];
   logic [63:0] work [48];
@@ -390,16 +396,16 @@ module oei_tile_tb;
   endfunction
 
   // read-out of one ACC into a cleared accumulator: {overflow, wrap, value}
-  function automatic logic [140:0] accumulated(input logic [63:0] value, input int at_window);
+  function automatic logic [READOUT_W-1:0] accumulated(input logic [63:0] value, input int at_window);
     int exponent;
     int shift;
     logic [127:0] magnitude;
     exponent = int'(value[62:52]);
     shift = exponent - 1075 - at_window;
-    if (exponent == 2047 || (exponent != 0 && shift > 74)) return {1'b1, 140'd0};
+    if (exponent == 2047 || (exponent != 0 && shift > 74)) return {1'b1, (READOUT_W - 1)'(0)};
     if (exponent == 0 || shift < -52) return '0;
     magnitude = shift >= 0 ? 128'({1'b1, value[51:0]}) << shift : 128'({1'b1, value[51:0]}) >> -shift;
-    return {13'd0, value[63] ? -magnitude : magnitude};
+    return {(READOUT_W - ACC_W)'(0), value[63] ? -magnitude : magnitude};
   endfunction
 
   // the value lands with all its bits and nothing beyond the top of the accumulator
@@ -409,13 +415,14 @@ module oei_tile_tb;
     return value[62:52] == '0 || value[62:52] == '1 || (shift >= 0 && shift <= 74);
   endfunction
 
-  task automatic expect_readout(input logic [140:0] expected, input string what);
-    logic [140:0] seen;
+  task automatic expect_readout(input logic [READOUT_W-1:0] expected, input string what);
+    logic [READOUT_W-1:0] seen;
     if (readouts_seen.size() != 1) fail($sformatf("%s: %0d read-outs seen, expected 1", what, readouts_seen.size()));
     seen = readouts_seen.pop_front();
     if (seen !== expected)
       fail($sformatf("%s: read-out %h wrap %h overflow %b, expected %h wrap %h overflow %b", what, seen[127:0],
-                     seen[139:128], seen[140], expected[127:0], expected[139:128], expected[140]));
+                     seen[ACC_W +: WRAP_W], seen[READOUT_W - 1], expected[127:0], expected[ACC_W +: WRAP_W],
+                     expected[READOUT_W - 1]));
   endtask
 
   // ACC of a source into accumulator 0 and its read-out, at a window where the value is exact

@@ -100,7 +100,8 @@ module oei_top_tb;
   localparam int J_MP_DP_XX = 37;
   localparam int J_BOYS_TILES = 38;
   localparam int J_WRAP_C = 39;
-  localparam int NUM_CASE_JOBS = 40;
+  localparam int J_WRAP_COUNT = 40;
+  localparam int NUM_CASE_JOBS = 41;
 
   // registers
   localparam logic [11:0] A_ID = 12'h000;
@@ -738,6 +739,19 @@ module oei_top_tb;
     foreach (jobs[i]) run_job(jobs[i]);
   endtask
 
+  // charges of alternating sign at one point and every Boys value 1, so that each tile takes terms of one sign
+  // and tile 0 passes 2,047 wraps of element 4, while every element sums to +0. The job takes about 944,000
+  // cycles, which needs +watchdog_us=1200
+  task automatic run_wrap_count();
+    logic [255:0] ones = {4{64'h3FF0000000000000}};
+    for (int k = 0; k < 3; k++) begin
+      send_beat(header(KIND_BOYS, k, 0, 256, 0), 1'b1, 1'b0);
+      for (int g = 0; g < 256; g++) send_beat(ones, 1'b0, g == 255);
+    end
+    enable_irq();
+    run_job(J_WRAP_COUNT);
+  endtask
+
   task automatic run_flow();
     logic [31:0] status;
     send_boys();
@@ -1220,6 +1234,7 @@ module oei_top_tb;
       "boys": run_boys();
       "boys_all": run_boys_all();
       "sparse": run_sparse();
+      "wrap_count": run_wrap_count();
       "overflow": run_overflow();
       "flow": run_flow();
       "load": run_load();

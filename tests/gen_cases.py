@@ -52,8 +52,9 @@ def random_charge(rng):
 class Job:
     def __init__(self, name, op, la, lb, pairs, charges=(), moment=(0, 0, 0), origin=(0.0, 0.0, 0.0),
                  window=-100, pair_buf=0, charge_buf=0, pair_tag=0, charge_tag=0, pair_addr=0, pad=0,
-                 overflow=False):
+                 overflow=False, zeros=False, boys=None, tiles=16):
         # a pair is either (alpha, A, beta, B, ca, cb) or the sixteen host values themselves
+        # a job with Boys tables of its own is run by a test that loads them in place of the shared ones
         self.name = name
         self.op = op
         self.la = la
@@ -70,6 +71,9 @@ class Job:
         self.pair_addr = pair_addr
         self.pad = pad
         self.overflow = overflow
+        self.zeros = zeros
+        self.boys = boys
+        self.tiles = tiles
 
     def pair_table(self):
         words = []
@@ -89,8 +93,9 @@ class Job:
                     charges=max(1, len(self.charges)), window=window_bits(self.window), origin=self.origin,
                     num_tiles=tiles)
 
-    def run(self, boys, tiles=16):
-        return oei_model.run_job(self.desc(tiles), self.pair_table(), self.charge_buffer(), boys)
+    def run(self, boys, tiles=None, wrap_bits=None):
+        return oei_model.run_job(self.desc(tiles or self.tiles), self.pair_table(), self.charge_buffer(),
+                                 self.boys or boys, wrap_bits=wrap_bits)
 
     def registers(self):
         mx, my, mz = self.moment
@@ -225,7 +230,19 @@ def build_jobs(rng, boys):
     jobs.append(tiles)
     jobs.append(Job("wrap_c", NUCLEAR, 0, 0, wrap_a.pairs, [(x, y, z, -q) for x, y, z, q in wrap_a.charges],
                     window=wrap_a.window, charge_buf=1, pair_tag=0x57, charge_tag=0x70))
+    jobs.append(wrap_count_job())
     return jobs
+
+
+def wrap_count_job():
+    """(p|d) nuclear attraction of 41 equal pairs and 256 charges at one point, of alternating sign, with every
+    Boys value 1. At the design's tile count every even tile takes only positive terms and every odd tile only
+    negative ones, and tile 0 wraps element 4 about 2,069 times, which a 12-bit wrap count does not hold."""
+    pair = [0.0, 0.0, 0.0, 1.0, 1.0, 0.0, 0.0, 0.5, 0.0, 1.0, 1.0, 1.0, 0.0, 0.0, 0.0, 0.0]
+    charges = [(1.0, 1.0, 1.0, 1.328125 if c % 2 == 0 else -1.328125) for c in range(256)]
+    ones = [[oei_model.pack([1.0] * 4)] * 256 for _ in range(3)]
+    return Job("wrap_count", NUCLEAR, 1, 2, [pair] * 41, charges, window=-126, pair_tag=0x58, charge_tag=0x71,
+               zeros=True, boys=ones, tiles=oei_model.HARDWARE_TILES)
 
 
 def cancel_job():
@@ -332,7 +349,7 @@ def write_top(rng, verbose):
             raise SystemExit(f"{job.name}: the model gives overflow {outcome['overflow']}")
         count = NCART[job.la] * NCART[job.lb]
         assert len(outcome["results"]) == count
-        if not job.overflow and all(r & ~fp64.SIGN == 0 for r in outcome["results"]):
+        if not job.overflow and not job.zeros and all(r & ~fp64.SIGN == 0 for r in outcome["results"]):
             raise SystemExit(f"{job.name}: every result is zero")
         job_reg, count_reg, window_reg, tag_reg, origin = job.registers()
         pair_words = [words[0] if words else 0] * job.pad + job.pair_table()
@@ -373,6 +390,15 @@ def write_top(rng, verbose):
     for name, expected in edges.items():
         if outcomes[name][0][:len(expected)] != expected:
             raise SystemExit(f"{name}: the model gives {[hex(r) for r in outcomes[name][0]]}")
+
+    # the wrap count case cancels exactly, and overflows a 12-bit count
+    if any(outcomes["wrap_count"][0]) or outcomes["wrap_count"][1]:
+        raise SystemExit("wrap_count: the model gives a result other than +0, or overflow")
+    narrow = next(job for job in jobs if job.name == "wrap_count").run(boys, wrap_bits=12)
+    if not narrow["overflow"]:
+        raise SystemExit("wrap_count stays within a 12-bit wrap count")
+    if verbose:
+        print(f"wrap_count with a 12-bit count: overflow, results {[fp64.to_float(r) for r in narrow['results']]}")
 
 
 
@@ -971,14 +997,30 @@ def tile_saturate(rng):
     prog.readout(0)
     prog.readout(1)
     prog.flush_readouts()
+    _, _, wrap, overflow = prog.readouts[0]
+    assert wrap == 2050 and not overflow
 
-    # each accumulator to either bound of the wrap count, then one step past it
+    # every accumulator two wraps up, then four down
     for k in range(4):
-        for address, count in ((16, 4094), (16, 4096), (17, 4096), (17, 4098)):
+        for address, count in ((16, 4), (17, 8)):
             for _ in range(count):
                 prog.accumulate(address, k)
-            prog.readout(k)
-            prog.flush_readouts()
+        prog.readout(k)
+    prog.flush_readouts()
+    assert [wrap for _, _, wrap, _ in prog.readouts[-4:]] == [-2] * 4
+
+    # the upper bound of the wrap count in accumulator 0 and one step past it in 1, the lower bound in 2 and one
+    # step past it in 3. Two ACCs make a wrap, so each takes some 16,000 rows
+    top = prog.machine.wrap_max
+    bottom = prog.machine.wrap_min
+    counts = [(16, 2 * top), (16, 2 * top + 2), (17, -2 * bottom), (17, -2 * bottom + 2)]
+    for k, (address, count) in enumerate(counts):
+        for _ in range(count):
+            prog.accumulate(address, k)
+        prog.readout(k)
+        prog.flush_readouts()
+    assert [(wrap, overflow) for _, _, wrap, overflow in prog.readouts[-4:]] == [(top, False), (top, True),
+                                                                                 (bottom, False), (bottom, True)]
     prog.advance(12)
     return prog
 
@@ -1012,7 +1054,7 @@ def write_tile(rng, verbose):
     for part, build in (("main", tile_main), ("saturate", tile_saturate)):
         prog = build(rng)
         rows = tile_rows(prog)
-        readouts = [(sample << 160) | (int(ovf) << 140) | ((wrap & 0xFFF) << 128) | (acc & ((1 << 128) - 1))
+        readouts = [(sample << 160) | (int(ovf) << 144) | ((wrap & 0xFFFF) << 128) | (acc & ((1 << 128) - 1))
                     for sample, acc, wrap, ovf in prog.readouts]
         requests = [(sample << 32) | (buf << 8) | index for sample, index, buf in prog.requests]
         write_hex(f"oei_tile_{part}_rows.hex", rows, 92)

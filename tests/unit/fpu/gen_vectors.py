@@ -3,11 +3,19 @@ import argparse
 import collections
 import math
 import os
+import pathlib
 import random
 import struct
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3]))
+
+from model.machine import WRAP_BITS  # noqa: E402
 
 NAN = 0x7FF8000000000000
 MASK128 = (1 << 128) - 1
+WRAP_MAX = (1 << (WRAP_BITS - 1)) - 1
+WRAP_MIN = -(1 << (WRAP_BITS - 1))
 
 
 def decode(bits):
@@ -288,7 +296,7 @@ class AccModel:
         self.event = None
 
     def step(self, rst, valid, index, value, window, clear, rd_en, rd_idx, tally):
-        shown = (self.acc[rd_idx], self.wrap[rd_idx] & 0xFFF, self.flag[rd_idx])
+        shown = (self.acc[rd_idx], self.wrap[rd_idx] & 0xFFFF, self.flag[rd_idx])
         acc = list(self.acc)
         wrap = list(self.wrap)
         flag = list(self.flag)
@@ -305,14 +313,14 @@ class AccModel:
         if self.event is not None:
             target, direction, big = self.event
             if direction == 1:
-                if wrap[target] == 2047:
+                if wrap[target] == WRAP_MAX:
                     flag[target] = 1
                     tally["saturate_up"] += 1
                 else:
                     wrap[target] += 1
                     tally["wrap_up"] += 1
             elif direction == -1:
-                if wrap[target] == -2048:
+                if wrap[target] == WRAP_MIN:
                     flag[target] = 1
                     tally["saturate_down"] += 1
                 else:
@@ -383,8 +391,9 @@ def acc_vectors(rng, count, tally):
     for i in range(4):
         cycle(rd_en=1, rd_idx=i)
 
-    # wrap up to saturation on one accumulator, down on another, interleaved
-    for n in range(8300):
+    # wrap up to saturation on one accumulator, down on another, interleaved, 28 wraps past either bound
+    saturation = 4 * (WRAP_MAX + 28)
+    for n in range(saturation):
         index = 1 if n % 2 == 0 else 3
         value = largest if index == 1 else largest | (1 << 63)
         cycle(valid=1, index=index, value=value, window=0, rd_idx=n % 4)
@@ -400,7 +409,7 @@ def acc_vectors(rng, count, tally):
     cycle(clear=1)
 
     # random traffic, with read-outs and clears that can collide with updates
-    while len(rows) < count:
+    while len(rows) < count + saturation:
         pick = rng.random()
         window = rng.choice([rng.randint(-8192, 8191), rng.randint(-100, 40), 0, -8192, 8191])
         if pick < 0.7:
@@ -448,7 +457,7 @@ def main():
         for row in rows:
             rst, valid, index, value, window, clear, rd_en, rd_idx, check, acc, wrap, flag = row
             out.write(f"{rst:x} {valid:x} {index:x} {value:016x} {window:04x} {clear:x} {rd_en:x} {rd_idx:x} "
-                      f"{check:x} {acc:032x} {wrap:03x} {flag:x}\n")
+                      f"{check:x} {acc:032x} {wrap:04x} {flag:x}\n")
     print("acc", len(rows), dict(sorted(tally.items())))
 
 

@@ -12,7 +12,7 @@ module oei_acc_bank_tb;
   logic         rd_en = 1'b0;
   logic [1:0]   rd_idx = '0;
   logic [127:0] rd_acc;
-  logic [11:0]  rd_wrap;
+  logic [oei_pkg::WRAP_W-1:0] rd_wrap;
   logic         rd_overflow;
 
   oei_acc_bank dut (
@@ -43,7 +43,7 @@ module oei_acc_bank_tb;
     logic [1:0]   rd_idx;
     logic         check;
     logic [127:0] acc;
-    logic [11:0]  wrap;
+    logic [15:0]  wrap;
     logic         overflow;
   } row_t;
 
@@ -90,7 +90,8 @@ module oei_acc_bank_tb;
       #4;
       if (rows[t].check) begin
         checked++;
-        if (rd_acc !== rows[t].acc || rd_wrap !== rows[t].wrap || rd_overflow !== rows[t].overflow) begin
+        if (rd_acc !== rows[t].acc || 16'(signed'(rd_wrap)) !== rows[t].wrap
+            || rd_overflow !== rows[t].overflow) begin
           errors++;
           if (errors <= 10) begin
             $display("mismatch at cycle %0d: accumulator %0d gave %h %h %b, expected %h %h %b", t, rd_idx,

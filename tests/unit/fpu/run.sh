@@ -12,7 +12,7 @@ python3 tests/unit/fpu/gen_vectors.py --out "$out/vectors" --seed "$seed" || { e
 declare -A sources=(
   [fmul]="rtl/oei_fmul.sv"
   [fadd]="rtl/oei_fadd.sv rtl/oei_fadd_lzc.sv"
-  [acc]="rtl/oei_acc_bank.sv"
+  [acc]="rtl/oei_pkg.sv rtl/oei_acc_bank.sv"
 )
 declare -A benches=([fmul]=oei_fmul_tb [fadd]=oei_fadd_tb [acc]=oei_acc_bank_tb)
 
