@@ -24,6 +24,11 @@ if {[info exists design] && $design eq "oei_tile"} {
     HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 }
 
+# the load and result stream inputs need some 120 ps of hold delay at FF into the west capture
+# registers and meet setup at SS only without it on their long branches (job admission, SRAM
+# addresses), so the top puts no hold buffer on an input port's own net
+set hold_off_port_nets 1
+
 # setup repair
 # a cell's flavour changes before its size, and the remaining misses take every kind of move
 set flavour_first 1

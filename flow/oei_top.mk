@@ -67,7 +67,7 @@ $(TOP_FLOORPLAN_DEF): $(call content,$(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.
 	  OEI_TILE_LEF=$(TOP_TILE_LEF) OEI_TILE_LIB=$(TOP_TILE_LIB) \
 	  $(call run_pnr,$(call src,$<),$(@D)/1_floorplan.log)
 
-$(call TOP_ODB,2_pins): $(call content,$(TOP_FLOW)/pins.tcl) $(call TOP_ODB,1_floorplan) $(TOP_FLOW_INPUTS)
+$(call TOP_ODB,2_pins): $(call content,$(TOP_FLOW)/pins.tcl views/oei_top/oei_top.lef) $(call TOP_ODB,1_floorplan) $(TOP_FLOW_INPUTS)
 	$(call run_pnr,$(call src,$<),$(TOP_DIR)/2_pins.log)
 
 $(call TOP_ODB,3_grid): $(call content,$(TOP_FLOW)/grid.tcl) $(call TOP_ODB,2_pins) $(TOP_FLOW_INPUTS)

@@ -47,6 +47,10 @@ set pin_groups {
 }
 set pin_hor_layers {M4 M6}
 set clock_pin_layer M7
+# the released abstract fixes every pin, so that a changed netlist or another grade keeps the
+# block's interface. The pin placer's slots follow the netlist: on the widened tile it moved both
+# resets to M6 at the released top and 150 pins at the 1 GHz top (runs oei_top_final_14, oei_top_1g_12)
+set top_pin_reference views/oei_top/oei_top.lef
 
 # scan, chains 16 to 22 on clk and 23 on apb_clk
 set scan_enable_port scan_en
@@ -130,6 +134,7 @@ set clock_max_skew 60.0
 set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
 set hold_buffer_cells {}
+set hold_off_port_nets 0
 set flavour_first 0
 set design oei_top
 set cts_setup_margin 20

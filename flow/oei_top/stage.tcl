@@ -47,7 +47,17 @@ proc repair_hold {args} {
   if {[llength $::hold_buffer_cells]} {
     unset_dont_use $::hold_buffer_cells
   }
+  # a grade may keep hold delay off the input ports' own nets. Such a net has only the port's
+  # buffer as its load, so a hold buffer there delays every branch behind the port, the long ones too
+  set port_nets {}
+  if {$::hold_off_port_nets} {
+    set port_nets [get_nets -of_objects [all_inputs -no_clocks]]
+    set_dont_touch $port_nets
+  }
   repair_timing -hold {*}$args
+  if {[llength $port_nets]} {
+    unset_dont_touch $port_nets
+  }
   if {[llength $::hold_buffer_cells]} {
     set_dont_use $::hold_buffer_cells
   }
