@@ -127,35 +127,36 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the released read mux and error response that the patch sweeps, ahead of the ports' output buffers, as its patch stage lists them
 # (build/oei_top_eco/reports/swept.txt)
 except = [
-  "load_slew150748", "load_slew150721", "load_slew150722", "load_slew150723", "load_slew150724",
-  "load_slew150725", "load_slew150726", "_30999_", "load_slew150771", "_31007_", "_31011_",
-  "load_slew150727", "load_slew150822", "_31020_", "_31024_", "_31028_", "_31032_",
-  "load_slew150772", "_31040_", "load_slew150773", "load_slew150749", "load_slew150750",
-  "load_slew150728", "load_slew150751", "load_slew150752", "load_slew150729", "load_slew150730",
-  "load_slew150731", "load_slew150753", "load_slew150732", "load_slew150733", "load_slew150734",
-  "load_slew150735", "_30897_", "_30966_", "_30971_", "_30976_", "_30981_", "remap156639",
-  "_30989_", "remap156641", "_31003_", "_31006_", "_31010_", "_30910_", "_31016_", "_31019_",
-  "rebuffer156385", "_31027_", "_31031_", "_31036_", "_31039_", "_31044_", "_31047_", "_31050_",
-  "_30917_", "_31053_", "_31056_", "_30924_", "_30931_", "_30937_", "_30944_", "_30951_",
-  "_30956_", "_30961_", "_31274_", "_30896_", "_30964_", "_30965_", "_30969_", "_30970_",
-  "_30974_", "_30975_", "_30979_", "_30980_", "_30984_", "remap156638", "_30988_", "_30993_",
-  "remap156640", "_31002_", "_31004_", "_31005_", "_31008_", "_31009_", "_30905_", "_30909_",
-  "_31015_", "_31017_", "_31018_", "_31023_", "_31025_", "_31026_", "_31029_", "_31030_",
-  "_31035_", "_31037_", "_31038_", "_31043_", "_31045_", "_31046_", "_31048_", "_31049_",
-  "_30913_", "_30916_", "_31051_", "_31052_", "_31054_", "_31055_", "_30920_", "_30923_",
-  "_30929_", "_30930_", "_30932_", "_30936_", "_30943_", "remap156625", "_30947_", "_30950_",
-  "_30954_", "_30955_", "_30959_", "_30960_", "_31189_", "_31188_", "_31273_", "_30883_",
-  "_30895_", "_30962_", "_30963_", "_30948_", "_30949_", "_30967_", "_30968_", "_30972_",
-  "_30973_", "_30977_", "_30978_", "_30982_", "_30983_", "_30986_", "_30987_", "_30997_",
-  "_31000_", "_31001_", "_30903_", "_30904_", "_30906_", "_30907_", "_30908_", "_31014_",
-  "_31021_", "_31022_", "_31033_", "_31034_", "_31041_", "_31042_", "_30995_", "_30990_",
-  "_30911_", "_30912_", "_30914_", "_30915_", "_30918_", "_30919_", "_30921_", "_30922_",
-  "_30927_", "_30928_", "_30925_", "_30926_", "_30863_", "_30935_", "_30894_", "_30939_",
-  "_30942_", "_30892_", "remap156624", "_30945_", "_30946_", "_30952_", "_30953_", "_30957_",
-  "_30958_", "_31187_", "_30875_", "_30882_", "_30888_", "_30891_", "_30872_", "_30880_",
-  "_31012_", "_31013_", "remap156626", "_30992_", "_30938_", "_30994_", "_30996_", "_30899_",
-  "_30862_", "_30933_", "_30934_", "_30884_", "_30940_", "_30941_", "_30889_", "_30890_",
-  "_30871_", "rebuffer155851", "_30855_", "rebuffer158565", "_30854_"
+  "load_slew227104", "load_slew226998", "load_slew226999", "load_slew227000", "load_slew227001",
+  "load_slew227002", "load_slew227003", "_31308_", "load_slew227042", "load_slew227043",
+  "load_slew227044", "load_slew227013", "load_slew227105", "_31329_", "_31333_", "_31337_",
+  "load_slew227045", "load_slew227046", "load_slew227047", "load_slew227048", "load_slew227014",
+  "load_slew227015", "load_slew227016", "load_slew227017", "load_slew227018", "load_slew227019",
+  "load_slew227020", "load_slew227004", "load_slew227021", "load_slew227005", "load_slew227006",
+  "load_slew227007", "load_slew227008", "_31207_", "_31275_", "_31280_", "_31285_", "_31290_",
+  "remap232168", "remap232170", "_31307_", "_31312_", "_31316_", "_31320_", "_31219_", "_31325_",
+  "_31328_", "_31332_", "_31336_", "_31341_", "_31345_", "_31349_", "_31353_", "_31356_",
+  "_31359_", "remap236233", "_31362_", "_31365_", "_31233_", "remap232191", "remap236234",
+  "_31253_", "_31260_", "_31265_", "_31270_", "_31505_", "_31206_", "_31273_", "_31274_",
+  "_31278_", "_31279_", "_31283_", "_31284_", "_31288_", "_31289_", "_31293_", "remap232167",
+  "_31297_", "remap232169", "_31302_", "_31306_", "_31311_", "_31315_", "_31319_", "_31214_",
+  "_31218_", "_31324_", "_31326_", "_31327_", "_31330_", "_31331_", "_31334_", "_31335_",
+  "_31340_", "_31344_", "_31348_", "_31352_", "_31354_", "_31355_", "_31357_", "_31358_",
+  "remap236232", "_31225_", "_31360_", "_31361_", "_31363_", "_31364_", "_31229_", "_31232_",
+  "remap232189", "remap232190", "_31241_", "_31245_", "_31252_", "remap232154", "_31256_",
+  "_31259_", "_31263_", "_31264_", "_31268_", "_31269_", "_31499_", "_31498_", "_31504_",
+  "_31197_", "_31205_", "_31271_", "_31272_", "_31257_", "_31258_", "_31276_", "_31277_",
+  "_31281_", "_31282_", "_31286_", "_31287_", "_31291_", "_31292_", "_31295_", "_31296_",
+  "_31309_", "_31310_", "_31313_", "_31314_", "_31317_", "_31318_", "_31212_", "_31213_",
+  "_31215_", "_31216_", "_31217_", "_31323_", "_31338_", "_31339_", "_31342_", "_31343_",
+  "_31346_", "_31347_", "_31350_", "_31351_", "_31304_", "_31299_", "_31222_", "remap232153",
+  "_31223_", "_31224_", "_31227_", "_31228_", "_31230_", "_31231_", "_31235_", "_31234_",
+  "_31238_", "_31175_", "_31244_", "_31204_", "_31248_", "_31251_", "_31202_", "_31254_",
+  "_31255_", "_31261_", "_31262_", "_31266_", "_31267_", "_31497_", "_31192_", "_31196_",
+  "_31198_", "_31201_", "_31195_", "_31185_", "_31321_", "_31322_", "_31300_", "_31301_",
+  "_31247_", "_31303_", "_31305_", "_31208_", "_31220_", "_31221_", "_31183_", "_31236_",
+  "_31237_", "_31242_", "_31243_", "_31168_", "_31249_", "_31250_", "_31191_", "_31199_",
+  "_31200_", "_31194_", "rebuffer231542", "_31166_", "rebuffer230337", "_31165_"
 ]
 reason = "the patch adds cells beside the released ones and keeps every released cell in place, except the gates of the APB read data and error response ahead of their released output buffers, which the new logic replaces and the patch stage sweeps"
 
