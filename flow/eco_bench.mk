@@ -62,6 +62,7 @@ eco-bench-monitors: $(ECO_APPLIED)
 	$(call eco_bench_pass,resets,+test=resets +seed=7 +verilator+rand+reset+2)
 	$(call eco_bench_pass,perf_resets,+test=perf_resets +seed=8)
 	$(call eco_bench_pass,perf_saturate,+test=perf_saturate,,$(ECO_BENCH_PROBE_FILES))
+	$(call eco_bench_pass,wrap_count,+test=wrap_count +watchdog_us=1200)
 
 # every check of the monitors, the performance registers and the probe must fail a run that breaks it
 eco-bench-monitors-test: $(ECO_APPLIED)
