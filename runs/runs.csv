@@ -85,3 +85,7 @@ oei_top_1g_signoff_1,top,signoff,-26.7,,12.1,,0,286953,54489,52c1166 (layout of 
 oei_top_perf_9,top,eco,21.2,0,10.2,0,0,,,23d4014,"R6-3: the APB gate on apb_clk's port net and a second repair on extracted wires; flat: apb_clk 111.6 to 122.9 ps, skew 11.4/6.8 ps at SS/FF; clk 516.9 to 590.1 ps; model check 3 faults at SS and 3 at FF on apb_prdata[0]"
 oei_top_eco_signoff_4,top,signoff,18.0,,17.8,,0,286953,59961,23d4014 (layout of oei_top_perf_9),"whole run --record -j 6 beside oei_top_1g_signoff_1: SIGNOFF PASS, 31 checks; frozen: 3,395 added, 212 removed, 0 resized, 0 moved, 7,041 nets rerouted; skew 66.9 ps, latency 522.3 ps; 5,281 s"
 ci_16,both,ci,,,,,,,,0edde2b,".ci/run in a clean clone with an empty HOME, THREADS=4, beside the ECO's whole sign-off run at -j 6: 14 of 14 targets passed in 22.1 minutes (signoff-function 491 s, signoff-function-eco 420 s, grade-1g-tile-early 133 s, grade-1g-top-early 59 s); ci_15 at 77f3882 had failed signoff-function-eco on a pending key that named no check"
+oei_tile_final_9,tile,final,28.61,0,10.03,0,0,6643,37357,0b86ed4,"14-bit wrap count: two more read-out pins in the east group; 58.80% of the core, SLVT 2.9%, mean register clock arrival 145.2 ps at SS (the released tile rebuilt at 75bc656: 147.6 ps); DEF 1c490931"
+oei_tile_1g_7,tile,final,29.41,0,9.61,0,0,6633,37472,0b86ed4,"1 GHz tile with the 14-bit wrap count, pins of oei_tile_final_9 (same abstract); 58.72%, SLVT 2.4%; rebuilt at 5 threads after a top-only change to the grade file: same DEF 98b9d3ce and views"
+oei_tile_signoff_6,tile,signoff,35.5,,8.9,,0,6600,,419affa (layout of oei_tile_final_9),"signoff run signoff/oei_tile.toml --record -j 3 beside two top layouts: SIGNOFF PASS, 27 checks; latency 163.1 ps, skew 34.5 ps, IR 0.25%, 5.15 mW, coverage 433/433 lines and 133/133 branches, mutants 29/30 and 20/20 (survivor valid_2 stuck at 1, argued); 2,011 s, peak 4.9 GB"
+oei_tile_1g_signoff_3,tile,signoff,43.5,,9.1,,0,6590,,c6023bf (layout of oei_tile_1g_7),"signoff run signoff/oei_tile_1g.toml --record -j 3 beside two top sign-offs: SIGNOFF PASS, 28 checks; latency 164.1 ps, skew 31.4 ps, IR 0.27%, 5.87 mW, mutants 29/30 and 20/20, coverage 100%/100%; 2,291 s, peak 4.9 GB"

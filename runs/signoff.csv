@@ -1,28 +1,28 @@
 name,figure,value
-oei_tile,cell_area_um2,6592.06
+oei_tile,cell_area_um2,6599.93
 oei_tile,core_area_um2,11296.9
 oei_tile,die_area_um2,12236.3
 oei_tile,excepted_endpoints,0
 oei_tile,exceptions,3
-oei_tile,hold_slack_ns,0.006906
+oei_tile,hold_slack_ns,0.00887
 oei_tile,period_ns,1.111
-oei_tile,power_mw,5.11405
-oei_tile,setup_slack_ns,0.040276
-oei_tile,synth_cells,31422
-oei_tile,timed_endpoints,44591
-oei_tile,wire_length_um,331188
-oei_tile_1g,cell_area_um2,6608.73
+oei_tile,power_mw,5.14851
+oei_tile,setup_slack_ns,0.035542
+oei_tile,synth_cells,31409
+oei_tile,timed_endpoints,44645
+oei_tile,wire_length_um,328083
+oei_tile_1g,cell_area_um2,6590.2
 oei_tile_1g,core_area_um2,11296.9
 oei_tile_1g,die_area_um2,12236.3
 oei_tile_1g,excepted_endpoints,0
 oei_tile_1g,exceptions,3
-oei_tile_1g,hold_slack_ns,0.009172
+oei_tile_1g,hold_slack_ns,0.009128
 oei_tile_1g,period_ns,1
-oei_tile_1g,power_mw,6.11997
-oei_tile_1g,setup_slack_ns,0.043452
-oei_tile_1g,synth_cells,31589
-oei_tile_1g,timed_endpoints,44591
-oei_tile_1g,wire_length_um,330354
+oei_tile_1g,power_mw,5.87032
+oei_tile_1g,setup_slack_ns,0.043493
+oei_tile_1g,synth_cells,31555
+oei_tile_1g,timed_endpoints,44645
+oei_tile_1g,wire_length_um,332266
 oei_top,bench_boys_latency_max,8
 oei_top,bench_boys_latency_model,8
 oei_top,bench_cycles,53626
