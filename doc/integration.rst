@@ -73,7 +73,7 @@ The static drop inside the block was analysed with the supplies fed at assumed b
 Clocks
 ------
 
-``clk`` must enter at the southeast corner, where the chip's clock spine drops. Inside the block it runs north to a feed 4 um inside the east end of the spine, which carries it west along the spine's middle line to a root at x = 584.2 um. From the root one branch runs west to the middle of the west region and one back east to the east end. Every tap hangs on the branch, so no tap lies more than half the run from the root. Pad buffers beside each tap balance every flop of both levels, the tiles' flops included, to one insertion delay within the specification's 595 ps (Floorplan, Clock trunk). With the earlier single trunk from the east end (run ``oei_top_final_7``) the skew through the hierarchy was 125.3 ps at FF, and the root midway brings it to 78.1 ps, so the 100 ps target now holds at both corners.
+``clk`` must enter at the southeast corner, where the chip's clock spine drops. Inside the block it runs north to a feed 4 um inside the east end of the spine, which carries it west along the spine's middle line to a root at x = 584.2 um. From the root one branch runs west to the middle of the west region and one back east to the east end. Every tap hangs on the branch, so no tap lies more than half the run from the root. Pad buffers beside each tap balance every flop of both levels, the tiles' flops included, to one insertion delay within the specification's 595 ps (Floorplan, Clock trunk). With the earlier single trunk from the east end (run ``oei_top_final_7``) the skew through the hierarchy was 125.3 ps at FF, and the root midway brings it to 74.4 ps (run ``oei_top_final_15``), so the 100 ps target holds at both corners.
 
 ``apb_clk`` comes from the management processor and has no phase relation to ``clk``. Its tree is built by the tree builder alone, from the pin at the west edge. Both clocks must run while either reset is asserted (Resets).
 
@@ -83,21 +83,21 @@ The insertion delays below come from flat timing of both levels on the routed la
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Flat timing, run ``oei_top_final_8``
+   * - Flat timing, run ``oei_top_final_15``
      - SS (ps)
      - FF (ps)
-   * - ``clk``, all 130,183 flops of both levels
-     - 528.4 to 586.8, skew 58.4
-     - 374.0 to 452.1, skew 78.1
+   * - ``clk``, all 130,337 flops of both levels
+     - 524.0 to 582.8, skew 58.8
+     - 373.2 to 447.6, skew 74.4
    * - ``clk``, the top's own flops and SRAMs
-     - 528.4 to 583.2
-     - 384.5 to 452.1
+     - 524.0 to 578.5
+     - 380.7 to 447.6
    * - ``clk``, the tiles' flops
-     - 535.7 to 586.8
-     - 374.0 to 437.8
+     - 529.1 to 582.8
+     - 373.2 to 438.2
    * - ``apb_clk``
-     - 103.6 to 110.4, skew 6.8
-     - 62.9 to 65.9, skew 3.1
+     - 93.8 to 98.0, skew 4.2
+     - 56.9 to 60.6, skew 3.7
 
 The Liberty models (Hand-off views, Timing models) give the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock, the earliest and latest arrival at any register of both levels. These are nominal, without derates, and count from an ideal edge at the clock pin, so the chip derates them itself. The figures below are the rising-edge values at zero input slew, the point that ``make handoff-check`` compares with flat timing.
 
@@ -105,20 +105,20 @@ The Liberty models (Hand-off views, Timing models) give the insertion delay as `
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Func models of ``oei_top_final_8``
+   * - Func models of ``oei_top_final_15``
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk``, min to max
-     - 421.7 to 529.9
-     - 356.9 to 450.6
-     - 314.1 to 418.9
+     - 420.2 to 526.0
+     - 351.7 to 444.6
+     - 313.1 to 414.7
    * - ``apb_clk``, min to max
-     - 69.7 to 80.0
-     - 55.6 to 62.6
-     - 47.9 to 53.0
+     - 62.1 to 69.0
+     - 49.6 to 55.3
+     - 42.7 to 47.9
 
-The minimum is the earliest arrival on the early path, and the maximum the latest on the late path. Even without derates, the two paths' arrivals differ at the registers, so the models' range is wider than the block's skew. On the late path alone, nominal and from an ideal edge, ``clk`` reaches the registers at 474.3 to 529.9 ps at SS and 344.6 to 418.9 ps at FF, and on the early path alone at 421.7 to 489.8 ps and 314.1 to 368.5 ps (``make handoff-check-model``, whose flat sessions gave every insertion figure of the func models exactly).
+The minimum is the earliest arrival on the early path, and the maximum the latest on the late path. Even without derates, the two paths' arrivals differ at the registers, so the models' range is wider than the block's skew. ``make handoff-check-model`` times both paths in flat sessions, which gave every insertion figure of the func models of ``oei_top_final_15`` exactly.
 
 Port budgets
 ------------

@@ -54,4 +54,4 @@ The clock changes brought the insertion delay within 595 ps, the open item of re
 
 Keeping hold buffers off the ports' own nets (``_11``, kept in ``flow/grade_1g.tcl``) only moved them one stage in. A fix would have to split each port's fanout ahead of hold repair, or clock the port capture registers earlier within the skew limit, and neither was tried.
 
-``oei_top_1g_13``'s abstract is the released top's (``cmp``), its ``apb_clk`` reaches its flops at 125.2 to 211.4 ps (skew 86.2 ps, within 100 ps), and every tile's accumulator loop is +69.4 ps. The sign-off run is ``oei_top_1g_signoff_2``.
+``oei_top_1g_13``'s abstract is the released top's (``cmp``), its ``apb_clk`` reaches its flops at 125.2 to 211.4 ps (skew 86.2 ps, within 100 ps), every tile's accumulator loop is +69.4 ps, and every scan chain shifts (``make GRADE=1g top-scan-shift``). The sign-off run ``oei_top_1g_signoff_2`` was stopped in its DRC check to give the machine to the released and the ECO's tops. By then its slack check was open on one item, setup in func mode at SS, -103.7 ps from ``res_ready`` to ``u_result.res_data[73]`` (216 of 19,417 ends), and every other check that had run passed, hold among them. A first start beside three other runs was ended by the kernel for memory.

@@ -89,3 +89,15 @@ oei_tile_final_9,tile,final,28.61,0,10.03,0,0,6643,37357,0b86ed4,"14-bit wrap co
 oei_tile_1g_7,tile,final,29.41,0,9.61,0,0,6633,37472,0b86ed4,"1 GHz tile with the 14-bit wrap count, pins of oei_tile_final_9 (same abstract); 58.72%, SLVT 2.4%; rebuilt at 5 threads after a top-only change to the grade file: same DEF 98b9d3ce and views"
 oei_tile_signoff_6,tile,signoff,35.5,,8.9,,0,6600,,419affa (layout of oei_tile_final_9),"signoff run signoff/oei_tile.toml --record -j 3 beside two top layouts: SIGNOFF PASS, 27 checks; latency 163.1 ps, skew 34.5 ps, IR 0.25%, 5.15 mW, coverage 433/433 lines and 133/133 branches, mutants 29/30 and 20/20 (survivor valid_2 stuck at 1, argued); 2,011 s, peak 4.9 GB"
 oei_tile_1g_signoff_3,tile,signoff,43.5,,9.1,,0,6590,,c6023bf (layout of oei_tile_1g_7),"signoff run signoff/oei_tile_1g.toml --record -j 3 beside two top sign-offs: SIGNOFF PASS, 28 checks; latency 164.1 ps, skew 31.4 ps, IR 0.27%, 5.87 mW, mutants 29/30 and 20/20, coverage 100%/100%; 2,291 s, peak 4.9 GB"
+ci_17,both,ci,,,,,,,,cbeee71,".ci/run in a clean clone with an empty HOME, THREADS=4, beside the whole sign-off runs of the top, the ECO's top and the 1 GHz tile: 16 of 16 targets passed in 39.6 minutes, peak 3.6 GB (signoff-function 830 s, signoff-function-eco 823 s, signoff-early-tile 254 s, grade-1g-tile-early 175 s, bench-wrap-count 18 s, top-flat-timing-test 4 s)"
+oei_top_final_10,top,final,24.1,,10.0,0,0,,,uncommitted on 42b387b,"first top on the 14-bit tile (reduction with the double leading-zero count): flat clk 549.6 to 612.8 ps at SS (over 595), pad round 6 sized at 11.3 ps a pad overshot by up to 60 ps; 105 drivers without parasitics, all unloaded"
+oei_top_final_11,top,final,23.8,,10.0,0,0,,,uncommitted on ad071cc,"pad delay floor at the bare cell delay: clk 533.5 to 599.8 ps (col0, estimate 614 ps); DEF 5884d05d"
+oei_top_final_12,top,final,17.7,,,0,0,,,uncommitted on ad071cc,"tiles set the pad target, register taps 6 ps ahead: clk up to 595.1 ps at tile 4; DEF 1f8b87e4"
+oei_top_final_13,top,final,24.0,,10.0,0,0,,,a414097 (reduction fault in the netlist),"pad floor with the 20% margin: clk 520.9 to 582.2 ps at SS, 372.1 to 439.1 ps at FF; DEF e826bef6"
+oei_top_final_14,top,final,19.3,,10.0,0,0,,55679,615601d,"reduction fixed: clk 528.8 to 586.2 ps; the pin placer moved rst_n and apb_rst_n to M6, so the abstract was not release 1.2's; DEF 730f202f"
+oei_top_final_15,top,final,22.2,,10.0,0,0,,55839,7101008,"pins from release 1.2's abstract (rebuilt LEF equal): flat clk 524.0 to 582.8 ps at SS (skew 58.8), 373.2 to 447.6 ps at FF (74.4); loop +56.2 ps in every tile; hold +35.6/+10.0 ps; 0 loaded nets without parasitics; SLVT 12.8%; scan shift 24 of 24; DEF 73034086"
+oei_top_signoff_8,top,signoff,8.3,,24.7,,0,286953,55839,2a0aa31 (layout of oei_top_final_15),"signoff run signoff/oei_top.toml --record -j 6 beside the ECO's and the grade's runs: SIGNOFF PASS, 30 checks; latency 515.9 ps, skew 54.8 ps, IR 1.29% VSS / 0.83% VDD, 192.5 mW, coverage 99.85%/99.86%, uops 15.126 scaled (model); 6,021 s, peak 14.7 GB"
+oei_top_1g_signoff_2,top,signoff,-103.7,-12990,,,,286953,56525,2a0aa31 (layout of oei_top_1g_13),"signoff run signoff/oei_top_1g.toml --record -j 4 with oom_score_adj 1000 beside two top runs, stopped in its DRC check after 20 of 584 windows to free the machine (a first start at -j 3 was ended by the kernel for memory): slack OPEN (setup/func/SS -103.7 ps, res_ready to u_result.res_data[73], 216 of 19,417 ends; 41 of 42 items pass, hold too); lock, rebuilt, size, structure, placement, design, grid, equiv, lvs, crossings, electrical, parasitics, corners, bench, power, rtl and coverage pass; drc, routing, ir, clocks, gatesim, mutants and the goals not finished; no record written"
+oei_top_perf_13,top,eco,13.0,,10.0,0,0,,,615601d,"the ECO's stages on oei_top_final_14: flat clk 524.0 to 594.0 ps at SS; superseded when the top took release 1.2's pins"
+oei_top_perf_14,top,eco,13.0,,10.0,0,0,,59093,7101008,"the ECO's stages on oei_top_final_15: flat clk 524.0 to 594.0 ps at SS (skew 70.1), 375.5 to 450.6 ps at FF (75.1); apb_clk 100.6 to 116.6 ps; 218 released cells swept; SLVT 12.5%; scan shift 24 of 24; handoff model check fails on load_ready and apb_pwdata[1]"
+oei_top_eco_signoff_5,top,signoff,13.3,,17.5,,0,286953,59093,2a0aa31 (layout of oei_top_perf_14),"signoff run signoff/oei_top_eco.toml --record -j 5 beside the top's and the grade's runs: SIGNOFF PASS, 31 checks; frozen: 3,472 added, 218 removed, 0 resized, 0 moved, 5,614 nets rerouted; latency 518.8 ps, skew 60.4 ps, IR 1.29%, 193.0 mW, uops 15.157 scaled, Boys latency 9, perf mismatches 0; 7,172 s, peak 17.3 GB"

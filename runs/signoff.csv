@@ -29,20 +29,20 @@ oei_top,bench_cycles,53626
 oei_top,bench_tiles,14
 oei_top,bench_uops_model,709758
 oei_top,bench_uops_per_cycle,13.235
-oei_top,cell_area_um2,7426.95
+oei_top,cell_area_um2,7310.79
 oei_top,core_area_um2,281186
 oei_top,die_area_um2,286953
-oei_top,excepted_endpoints,18401
+oei_top,excepted_endpoints,18443
 oei_top,exceptions,22
-oei_top,hold_slack_ns,0.01781
-oei_top,max_delays_ns,22.8466
+oei_top,hold_slack_ns,0.024673
+oei_top,max_delays_ns,22.828
 oei_top,period_ns,1.111
-oei_top,power_mw,192.72
-oei_top,setup_slack_ns,0.017085
-oei_top,synth_cells,26438
-oei_top,timed_endpoints,42465
+oei_top,power_mw,192.544
+oei_top,setup_slack_ns,0.008264
+oei_top,synth_cells,26777
+oei_top,timed_endpoints,42535
 oei_top,uops_per_cycle_at_16_tiles,15.1257
-oei_top,wire_length_um,1.7321e+06
+oei_top,wire_length_um,1.69793e+06
 oei_top_1g,bench_boys_latency_max,9
 oei_top_1g,bench_boys_latency_model,9
 oei_top_1g,bench_boys_latency_worst,48
@@ -93,17 +93,17 @@ oei_top_eco,bench_uops,709758
 oei_top_eco,bench_uops_model,709758
 oei_top_eco,bench_uops_per_cycle,13.262
 oei_top_eco,bench_uops_per_cycle_model,13.262
-oei_top_eco,cell_area_um2,7877.37
+oei_top_eco,cell_area_um2,7766.47
 oei_top_eco,core_area_um2,281186
 oei_top_eco,die_area_um2,286953
-oei_top_eco,excepted_endpoints,20792
+oei_top_eco,excepted_endpoints,20834
 oei_top_eco,exceptions,22
-oei_top_eco,hold_slack_ns,0.017848
-oei_top_eco,max_delays_ns,22.8545
+oei_top_eco,hold_slack_ns,0.017478
+oei_top_eco,max_delays_ns,22.8412
 oei_top_eco,period_ns,1.111
-oei_top_eco,power_mw,193.204
-oei_top_eco,setup_slack_ns,0.01798
-oei_top_eco,synth_cells,28894
-oei_top_eco,timed_endpoints,45500
+oei_top_eco,power_mw,193.014
+oei_top_eco,setup_slack_ns,0.013312
+oei_top_eco,synth_cells,29159
+oei_top_eco,timed_endpoints,45570
 oei_top_eco,uops_per_cycle_at_16_tiles,15.1566
-oei_top_eco,wire_length_um,1.79159e+06
+oei_top_eco,wire_length_um,1.75782e+06
