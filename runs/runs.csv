@@ -101,3 +101,4 @@ oei_top_1g_signoff_2,top,signoff,-103.7,-12990,,,,286953,56525,2a0aa31 (layout o
 oei_top_perf_13,top,eco,13.0,,10.0,0,0,,,615601d,"the ECO's stages on oei_top_final_14: flat clk 524.0 to 594.0 ps at SS; superseded when the top took release 1.2's pins"
 oei_top_perf_14,top,eco,13.0,,10.0,0,0,,59093,7101008,"the ECO's stages on oei_top_final_15: flat clk 524.0 to 594.0 ps at SS (skew 70.1), 375.5 to 450.6 ps at FF (75.1); apb_clk 100.6 to 116.6 ps; 218 released cells swept; SLVT 12.5%; scan shift 24 of 24; handoff model check fails on load_ready and apb_pwdata[1]"
 oei_top_eco_signoff_5,top,signoff,13.3,,17.5,,0,286953,59093,2a0aa31 (layout of oei_top_perf_14),"signoff run signoff/oei_top_eco.toml --record -j 5 beside the top's and the grade's runs: SIGNOFF PASS, 31 checks; frozen: 3,472 added, 218 removed, 0 resized, 0 moved, 5,614 nets rerouted; latency 518.8 ps, skew 60.4 ps, IR 1.29%, 193.0 mW, uops 15.157 scaled, Boys latency 9, perf mismatches 0; 7,172 s, peak 17.3 GB"
+ci_18,both,ci,,,,,,,,8f95621,".ci/run in a clean clone with an empty HOME, THREADS=4, on an otherwise idle machine: 16 of 16 targets passed in 20.4 minutes, peak 3.6 GB (signoff-function 438 s, signoff-function-eco 409 s, grade-1g-tile-early 114 s, signoff-early-tile 107 s, bench-wrap-count 10 s)"
