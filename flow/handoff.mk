@@ -153,7 +153,9 @@ $(HANDOFF_DIR)/checks/model_%.rpt: $(call content,scripts/handoff_model_check.py
 	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXEMPT) --report $@.new
 	mv $@.new $@
 
-# a model whose hold at load_valid reads 20 ps too easy must fail
+# a model whose hold at load_valid reads 20 ps too easy must fail, and so must one whose weakest
+# output, load_ready (about 2.9 ps a fF at SS), loses its own capacitance of some 3.7 fF, which a
+# timer adds to the external load
 handoff-check-model-test: $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/checks/ports_func_slow.rpt
 	@mkdir -p $(HANDOFF_DIR)/tests
 	python3 scripts/handoff_spoil.py lib $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/tests/spoiled.lib --pin load_valid --shift 20
@@ -161,6 +163,11 @@ handoff-check-model-test: $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/ch
 	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXEMPT) --report $(HANDOFF_DIR)/tests/model.rpt > $(HANDOFF_DIR)/tests/model.log 2>&1; then \
 	  echo "the model check passed a spoiled model"; exit 1; fi
 	grep "fault: hold load_valid" $(HANDOFF_DIR)/tests/model.rpt
+	python3 scripts/handoff_spoil.py capacitance $(HANDOFF_DIR)/oei_top_func_slow.lib $(HANDOFF_DIR)/tests/spoiled_cap.lib --pin load_ready
+	if python3 scripts/handoff_model_check.py --lib $(HANDOFF_DIR)/tests/spoiled_cap.lib --flat $(HANDOFF_DIR)/checks/ports_func_slow.rpt \
+	  --tolerance $(HANDOFF_TOLERANCE) $(HANDOFF_EXEMPT) --report $(HANDOFF_DIR)/tests/model_cap.rpt > $(HANDOFF_DIR)/tests/model_cap.log 2>&1; then \
+	  echo "the model check passed a model without load_ready's own capacitance"; exit 1; fi
+	grep "fault: output_max load_ready" $(HANDOFF_DIR)/tests/model_cap.rpt
 
 # abstract against the DEF and the netlist, and the views read by the stock tools
 handoff-check-abstract: $(HANDOFF_DIR)/checks/abstract.rpt

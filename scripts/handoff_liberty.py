@@ -192,9 +192,10 @@ DELAY = ("cell_rise", "cell_fall")
 
 
 def figures(model, load):
-    """The model's figures as the port check names them, at ideal input slews and the given load."""
-    ideal = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": load}
+    """The model's figures as the port check names them, at ideal input slews and the given external load.
+
+    A timer loads an output with the pin's own capacitance, which the model gives as the block's wire
+    to the pin, on top of the external load, so the delay tables are read at their sum."""
     result = {}
 
     def keep(key, values, pick):
@@ -203,6 +204,8 @@ def figures(model, load):
             result[key] = pick([result[key], value]) if key in result else value
 
     for name, pin in model.pins.items():
+        ideal = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+                 "total_output_net_capacitance": load + float(pin.attributes.get("capacitance", 0))}
         for arc in pin.arcs:
             if arc.type == "setup_rising":
                 keep(("setup", name, arc.related), table_values(arc, CONSTRAINT, **ideal), max)

@@ -27,6 +27,16 @@ def spoil_lib(text, pin, shift):
     return text[:start] + "".join(pieces) + text[end:]
 
 
+def spoil_capacitance(text, pin):
+    """Sets an output pin's own capacitance to zero, so a timer reads its delays at the external load alone."""
+    start = text.index('pin("%s")' % pin)
+    end = text.find("timing()", start)
+    head, count = re.subn(r"(\n\s+(?:rise_|fall_)?capacitance : )[\d.]+;", r"\g<1>0;", text[start:end])
+    if "direction : output;" not in head or not count:
+        raise SystemExit("handoff spoil: pin %s is no output with a capacitance" % pin)
+    return text[:start] + head + text[end:]
+
+
 def spoil_lef(text, pin, layer):
     """Moves one pin a track up and drops the first obstruction of one layer."""
     match = re.search(r"(  PIN %s\n(?:.*\n)*?\s+RECT )([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)" % re.escape(pin), text)
@@ -54,7 +64,7 @@ def spoil_netlist(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("kind", choices=("lib", "lef", "netlist"))
+    parser.add_argument("kind", choices=("lib", "capacitance", "lef", "netlist"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin", default="load_valid")
@@ -65,6 +75,8 @@ def main():
         text = file.read()
     if args.kind == "lib":
         text = spoil_lib(text, args.pin, args.shift)
+    elif args.kind == "capacitance":
+        text = spoil_capacitance(text, args.pin)
     elif args.kind == "lef":
         text = spoil_lef(text, args.pin, args.layer)
     else:
