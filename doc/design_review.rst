@@ -333,7 +333,7 @@ The sixth set came from reading release 1.2 (commit c1093ff).
      - The ECO's hand-off model check fails on ``apb_prdata[0]``: the func-mode models' earliest rising arcs lie 8 to 15 ps below flat timing, and the cause was not found.
      - medium
      - Cause found, not fixed. Each stage of the path (the last new gate, an ``INVx1`` at 53.4 ps, the 48 um wire at 3.4 ps, the released output buffer at 78.8 ps into 10.3 fF, the port load) times the same in the model writer's session and in flat timing. The gap lies on the paths into the new ``AO331x1`` of that bit through its B pins, a gate that takes one net on two of its inputs twice. The router's timer times such inputs as switching together in flat timing, and the model writer times each arc alone: with that timing turned off in both sessions the gap fell from 14.2 to 1.1 ps. Sizing the gate, the inverter or the buffer, or cutting the wires' resistance, left the gap within 0.6 ps, and a remap of the cone into simpler gates passed the check only because the falling arc then came earliest. The fault stays open.
-     - ``make eco-handoff-check`` on ``oei_top_perf_9`` (fails: 3 faults at SS, 3 at FF, all ``apb_prdata[0]``); the session-by-session comparison in ``runs/oei_top_perf_9.rst``. On ``oei_top_perf_14`` ``apb_prdata[0]`` is within the tolerance, and the check fails on ``load_ready`` and ``apb_pwdata[1]`` instead (``signoff/pending``)
+     - ``make eco-handoff-check`` on ``oei_top_perf_9`` (fails: 3 faults at SS, 3 at FF, all ``apb_prdata[0]``); the session-by-session comparison in ``runs/oei_top_perf_9.rst``. On ``oei_top_perf_14`` ``apb_prdata[0]`` is within the tolerance, and the check fails on ``apb_pwdata[1]`` instead (``signoff/pending``); its fault on ``load_ready`` was the check's own, mended at a84ef29
    * - R6-2
      - ``make signoff`` did not run to its end in one call at release 1.2 (a full disk, then a memory kill beside other runs).
      - medium

@@ -156,8 +156,8 @@ Each check is a make target, and each has a test target that spoils one input an
      - Compares
      - Test
    * - ``handoff-check-model``
-     - every model figure at SS and FF in both modes with flat timing of the routed layout, port by port (``flow/oei_top/handoff_ports.tcl``, ``scripts/handoff_model_check.py``), and the insertion delay with the latest and earliest register arrival
-     - ``handoff-check-model-test``: hold at ``load_valid`` 20 ps too easy
+     - every model figure at SS and FF in both modes with flat timing of the routed layout, port by port (``flow/oei_top/handoff_ports.tcl``, ``scripts/handoff_model_check.py``), and the insertion delay with the latest and earliest register arrival. Output delays are read at 10 fF plus the output pin's own capacitance, which a timer adds to the external load
+     - ``handoff-check-model-test``: hold at ``load_valid`` 20 ps too easy, and ``load_ready``'s own capacitance dropped (its delays then read about 8 ps fast at SS)
    * - ``handoff-check-abstract``
      - every port of the netlist against its pin, layer and rectangle in the DEF, the outline against the die area, the supply pins against the DEF's straps, and the area left open on M1 to M7; then both views read by the stock tools (``scripts/handoff_lef_check.py``, ``flow/oei_top/handoff_read.tcl``)
      - ``handoff-check-abstract-test``: one pin moved a track, one layer's obstruction dropped

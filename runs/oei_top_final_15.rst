@@ -97,7 +97,7 @@ Sign-off
 
 Sign-off times the tiles by their views, so its setup figure (+8.3 ps) lies below flat timing's (+22.2 ps) on the same result-stream path. Its clock latency is 515.9 ps and the skew over the top's own flops 54.8 ps. The four lines of the top's bench that coverage misses are the wrap count's saturation, which the tile's bench reaches.
 
-``make handoff-check`` on this layout passes the abstract and SDC checks. Its model check fails on ``load_ready`` alone: the models give its clock-to-output 7.93 ps (late) and 8.35 ps (early) below flat timing at SS and 5.24 ps (early) at FF, against the 5 ps tolerance; every other arc is within 2.3 ps. The cause was not looked into (``signoff/pending``).
+``make handoff-check`` and ``make handoff-test`` pass on this layout (a84ef29), the files check reading the whole run ``oei_top_signoff_8`` of the same layout. The model check had failed on ``load_ready`` alone: 7.93 ps (late) and 8.35 ps (early) below flat timing at SS and 5.24 ps (early) at FF. The model was right and the check read it wrong. The model gives every output pin its own capacitance (the wire to the pin, 3.72 fF on ``load_ready``), and a timer adds it to the external load: a netlist of one instance of the SS model with 10 fF on ``load_ready`` reads 13.72 fF and 888.3 ps, against 887.8 ps in flat timing. The check read the tables at 10 fF alone, and ``load_ready``'s driver is the weakest output (``BUFx2``, about 2.9 ps a fF at SS), so the missing 3.72 fF read some 8 ps fast. Read at the sum, every arc is within 2.6 ps in both modes at SS and FF. A copy of the SS model without ``load_ready``'s own capacitance gives the two old faults to the hundredth, and ``make handoff-check-model-test`` now sees the check fail on it.
 
 ECO
 ---
