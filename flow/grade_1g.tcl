@@ -32,3 +32,13 @@ set hold_off_port_nets 1
 # setup repair
 # a cell's flavour changes before its size, and the remaining misses take every kind of move
 set flavour_first 1
+
+# the stream inputs' short branches into their capture registers need some 100 ps of hold delay at FF,
+# and their long branches into job admission, the load addresses and the result register's enables
+# miss setup at SS with it. Hold repair leaves the nets of these inputs' cones whose loads include one
+# with less setup slack than this alone, after the other loads get a buffer of their own
+# (guard_port_cones in flow/oei_top/stage.tcl). At 200 ps the route stage held 3,185 of 3,653 nets and
+# flat setup read -46.2 ps (run oei_top_1g_17); at 120 and 60 ps the top's own extracted timing read
+# -21.9 and -18.3 ps and flat timing -7.7 and -10.2 ps (runs oei_top_1g_18 and oei_top_1g_19)
+set hold_guard_ports {load_valid load_data* load_first load_last res_ready}
+set hold_guard_slack 60

@@ -135,6 +135,12 @@ set clock_gate_cell ICGx3_ASAP7_75t_SL
 set hold_margin 0.0
 set hold_buffer_cells {}
 set hold_off_port_nets 0
+# input ports whose fanout cones hold repair guards (none here; see guard_port_cones in stage.tcl),
+# the buffer that gives a guarded net's other loads a net of their own, and the setup slack in ps
+# below which a load counts as a long branch
+set hold_guard_ports {}
+set hold_guard_buffer BUFx2_ASAP7_75t_SL
+set hold_guard_slack 200
 set flavour_first 0
 set design oei_top
 set cts_setup_margin 20

@@ -41,6 +41,80 @@ proc read_constraints {} {
   set_mode func
 }
 
+# a grade may keep hold delay off the long branches behind its stream inputs. A net of their fanout
+# cones that drives logic with less setup slack than the guard's is held, after its other loads
+# (capture ends, that is register data pins and macro inputs, and pins with slack to give) get a
+# buffer of their own. Hold repair then delays a short branch where it leaves the long one, and a
+# long branch only on the net into its capture end. Returns the held nets
+proc guard_port_cones {} {
+  if {![llength $::hold_guard_ports]} {
+    return {}
+  }
+  set ends [dict create]
+  foreach pin [all_registers -data_pins] {
+    dict set ends [get_full_name $pin] 1
+  }
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_macro]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      dict set ends [get_full_name $pin] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set held {}
+  set split 0
+  # the walk returns the ports too, whose nets the port buffers' inputs name
+  set nets {}
+  foreach pin [get_fanout -flat -from [get_ports $::hold_guard_ports]] {
+    if {![get_property $pin is_port]} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach name $nets {
+    # loads that may take hold delay: capture ends, and pins with setup slack to give
+    set free {}
+    set critical 0
+    set only_capture 1
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      set full [get_full_name $pin]
+      set capture [dict exists $ends $full]
+      if {!$capture} {
+        set only_capture 0
+      }
+      set slack [get_property $pin slack_max]
+      if {!$capture && [string is double -strict $slack] && $slack < $::hold_guard_slack} {
+        incr critical
+      } else {
+        lappend free $full
+      }
+    }
+    if {$only_capture || !$critical} {
+      continue
+    }
+    if {[llength $free]} {
+      set x 0.0
+      set y 0.0
+      foreach pin $free {
+        lassign [[$block findITerm $pin] getAvgXY] found px py
+        set x [expr {$x + [um $px]}]
+        set y [expr {$y + [um $py]}]
+      }
+      set n [llength $free]
+      insert_buffer -net $name -load_pins $free -buffer_cell $::hold_guard_buffer \
+        -location [list [expr {$x / $n}] [expr {$y / $n}]] -buffer_name port_split -net_name port_split_net
+      incr split
+    }
+    lappend held $name
+  }
+  set held [get_nets $held]
+  set_dont_touch $held
+  puts "port cones: [llength $nets] nets, [llength $held] held, $split split"
+  return $held
+}
+
 # a grade may free slower buffers for hold repair alone, because a hold buffer sits on a path
 # that has setup slack to give
 proc repair_hold {args} {
@@ -54,9 +128,13 @@ proc repair_hold {args} {
     set port_nets [get_nets -of_objects [all_inputs -no_clocks]]
     set_dont_touch $port_nets
   }
+  set cone_nets [guard_port_cones]
   repair_timing -hold {*}$args
   if {[llength $port_nets]} {
     unset_dont_touch $port_nets
+  }
+  if {[llength $cone_nets]} {
+    unset_dont_touch $cone_nets
   }
   if {[llength $::hold_buffer_cells]} {
     set_dont_use $::hold_buffer_cells
