@@ -307,7 +307,7 @@ These cases came from a review of the grade's plan (a 1.000 ns core clock in the
      - The recovery budget came from release 1.1's layout, not the counters' top, and understated the port paths, which lose the whole 111 ps.
      - medium
      - The budget table rests on the counters' top; synthesis may take SLVT anywhere from the first pass, no useful skew is used.
-     - the worst path of each class at SS on the grade's top (``runs/oei_top_1g_6.rst``); the load-stream input class stays open there
+     - the worst path of each class at SS on the grade's top (``runs/oei_top_1g_6.rst``); the load-stream input class stays open, at -14.9 ps in sign-off on ``oei_top_1g_19`` (``runs/oei_top_1g_19.rst``)
    * - G-4
      - The released constraints carried the period in the crossings' bounds, the ``rst_n`` bound and the tile's 667 ps port budgets, whose written reasons would turn false at 1 GHz, and ``make signoff`` planned neither disk nor memory.
      - low

@@ -254,7 +254,7 @@ The 1 GHz grade
 
 The 1 GHz grade (``make GRADE=1g``) fits the same slot. Its top's abstract, ``views/oei_top_1g/oei_top.lef``, is the same file as ``views/oei_top/oei_top.lef``, so placement, pins, obstructions and supplies are as above, and so are the port budgets in nanoseconds (load stream 450 ps, result stream 500 ps, APB 4 ns). The reset, test and core scan ports take 40% of the 1 ns cycle, 400 ps, where the released top gives them 445 ps. Its timing models are in ``views/oei_top_1g/``, and ``make GRADE=1g handoff-built`` builds them with the rest of the package in ``build/handoff_1g/``.
 
-The chip must time the grade with a 1.000 ns core clock. Flat timing of the grade's top (run ``oei_top_1g_6``) puts ``clk`` at 552.5 to 613.5 ps at SS, later than the released top's 528.4 to 586.8 ps, with a skew of 61.0 ps, and the mean arrival that the port budgets count from moves with it. Sign-off gives the grade's top 220.2 mW at TT on the workload, with each tile at 10.87 mW. The grade's top is not signed off: its load stream inputs miss setup at SS by up to 26.7 ps (Open items).
+The chip must time the grade with a 1.000 ns core clock. Flat timing of the grade's top (run ``oei_top_1g_19``) puts ``clk`` at 532.1 to 592.3 ps at SS, later than the released top's 524.0 to 582.8 ps, with a skew of 60.1 ps, and the mean arrival that the port budgets count from moves with it. Sign-off gives the grade's top 220.2 mW at TT on the workload, with each tile at 10.87 mW. The grade's top is not signed off: its load stream's paths into job admission miss setup at SS by up to 14.9 ps in sign-off (Open items).
 
 Open items
 ----------
@@ -285,8 +285,8 @@ These are the known weaknesses of the block as delivered, with the run or record
      - ``make eco-handoff-check``; ``runs/oei_top_perf_7.rst``; Design review, E-8
    * - ECO's top: the cause of that gap is the router's joint timing of two gate inputs that carry one net, which flat timing applies and the model writer does not (layout ``oei_top_perf_9``, 3 faults at SS and 3 at FF). Its ``apb_clk`` registers now end within 11.4 ps of each other.
      - ``runs/oei_top_perf_9.rst``; Design review, R6-1 and R6-3
-   * - 1 GHz grade: the top misses setup at SS by 26.7 ps on the load stream inputs, flat timing gives hold at FF of -5.6 ps on ``res_ready``, and ``clk`` reaches flops at up to 613.5 ps, against 595 ps.
-     - ``oei_top_1g_signoff_1``; ``runs/oei_top_1g_6.rst``; ``signoff/pending``
+   * - 1 GHz grade: the top misses setup at SS by 14.9 ps on ten ends of job admission and the load unit, behind ``load_data``, and flat timing gives setup -10.2 ps and hold at FF -2.7 ps on the same paths. ``clk`` reaches every flop within 592.3 ps.
+     - ``oei_top_1g_signoff_4``; ``runs/oei_top_1g_19.rst``; ``signoff/pending``
    * - ECO's top: the clock gates of the Boys server's ages and of the counters hang on tile-column taps behind pad buffers set by hand, and their flops end 20 to 30 ps before the released registers under the same region's gates. A change to the trunk must check them again.
      - ``make eco-flat-timing``; ``runs/oei_top_perf_7.rst``; Design review, E-7
 

@@ -102,3 +102,13 @@ oei_top_perf_13,top,eco,13.0,,10.0,0,0,,,615601d,"the ECO's stages on oei_top_fi
 oei_top_perf_14,top,eco,13.0,,10.0,0,0,,59093,7101008,"the ECO's stages on oei_top_final_15: flat clk 524.0 to 594.0 ps at SS (skew 70.1), 375.5 to 450.6 ps at FF (75.1); apb_clk 100.6 to 116.6 ps; 218 released cells swept; SLVT 12.5%; scan shift 24 of 24; handoff model check fails on load_ready and apb_pwdata[1]"
 oei_top_eco_signoff_5,top,signoff,13.3,,17.5,,0,286953,59093,2a0aa31 (layout of oei_top_perf_14),"signoff run signoff/oei_top_eco.toml --record -j 5 beside the top's and the grade's runs: SIGNOFF PASS, 31 checks; frozen: 3,472 added, 218 removed, 0 resized, 0 moved, 5,614 nets rerouted; latency 518.8 ps, skew 60.4 ps, IR 1.29%, 193.0 mW, uops 15.157 scaled, Boys latency 9, perf mismatches 0; 7,172 s, peak 17.3 GB"
 ci_18,both,ci,,,,,,,,8f95621,".ci/run in a clean clone with an empty HOME, THREADS=4, on an otherwise idle machine: 16 of 16 targets passed in 20.4 minutes, peak 3.6 GB (signoff-function 438 s, signoff-function-eco 409 s, grade-1g-tile-early 114 s, signoff-early-tile 107 s, bench-wrap-count 10 s)"
+oei_top_1g_14,top,final,-109.3,,-2.6,0,0,,,uncommitted on ee1349d,"hold repair keeps 60 ps of setup slack (stage and settings files of the run's folder): the chains on res_ready's port buffer stayed; clk 540.1 to 597.7 ps at SS; not kept"
+oei_top_1g_15,top,final,-163.5,,7.0,0,0,,,uncommitted on ee1349d,"hold repair keeps 120 ps of setup slack: the chains stayed and grew at the route stage; not kept"
+oei_top_1g_16,top,final,-40.1,,-3.2,0,0,,,uncommitted on a84ef29,"every net of the stream inputs' cones that drives logic held during hold repair, capture ends split off: the delay moved after the result register's AO32, on both branches; own extracted timing -49.6 ps; not kept"
+oei_top_1g_17,top,final,-46.2,,-2.5,0,0,,,uncommitted on a84ef29,"only nets with a load below 200 ps of setup slack held, their other loads split off: the route stage held 3,185 of 3,653 cone nets; clk up to 596.1 ps; not kept"
+oei_top_1g_18,top,final,-7.7,,-2.9,0,0,,,uncommitted on a84ef29,"the same at 120 ps: clk 533.7 to 593.2 ps; own extracted timing -21.9 ps; not kept"
+oei_top_1g_19,top,final,-10.2,,-2.7,0,0,,56989,96f0b16,"the same at 60 ps, kept in flow/grade_1g.tcl (DEF 69e14056, built again equal from the commit): flat clk 532.1 to 592.3 ps at SS (skew 60.1), 380.6 to 448.3 ps at FF (67.7); apb_clk skew 86.7 ps; loop +69.4 ps; own extracted timing -18.3 ps; SLVT 19.7%; scan shift 24 of 24; flat check fails on setup and hold"
+ci_19,both,ci,,,,,,,,98dcf5a,".ci/run in a clean clone with an empty HOME, THREADS=4, beside the grade's sign-off run at -j 10: 16 of 16 targets passed in 25.7 minutes"
+oei_top_1g_20,top,final,-46.4,,-2.8,0,0,,,uncommitted on 98dcf5a,"the routed ECO stage guards the cones at 15 ps instead of 60: it held 960 of 5,026 nets and its hold repair slowed branches with less slack, setup -55.0 ps after the stage; not kept, not committed"
+oei_top_1g_signoff_3,top,signoff,-14.9,-51,7.5,,0,286953,56989,98dcf5a (layout of oei_top_1g_19),"signoff run signoff/oei_top_1g.toml --record -j 10 beside ci_19: SIGNOFF FAIL, 28 passed; levels failed (no run of the grade's tile in this build folder), slack open; same figures as oei_top_1g_signoff_4"
+oei_top_1g_signoff_4,top,signoff,-14.9,-51,7.5,,0,286953,56989,98dcf5a (layout of oei_top_1g_19),"signoff run signoff/oei_top_1g.toml --record -j 12 with oei_tile_1g_signoff_3 (same GDS) in the build folder: SIGNOFF OPEN, 29 passed, slack open (load_data[4] to u_jobctl.state[1], 10 of 19,417 ends); latency 521.7 ps, skew 77.3 ps, IR 1.35%, 220.2 mW, uops 15.157 scaled, Boys latency 9; about 43 minutes"

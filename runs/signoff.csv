@@ -61,20 +61,20 @@ oei_top_1g,bench_uops,709758
 oei_top_1g,bench_uops_model,709758
 oei_top_1g,bench_uops_per_cycle,13.262
 oei_top_1g,bench_uops_per_cycle_model,13.262
-oei_top_1g,cell_area_um2,7518.12
+oei_top_1g,cell_area_um2,7781.51
 oei_top_1g,core_area_um2,281186
 oei_top_1g,die_area_um2,286953
-oei_top_1g,excepted_endpoints,20792
+oei_top_1g,excepted_endpoints,20834
 oei_top_1g,exceptions,22
-oei_top_1g,hold_slack_ns,0.012064
-oei_top_1g,max_delays_ns,22.6786
+oei_top_1g,hold_slack_ns,0.007529
+oei_top_1g,max_delays_ns,22.6664
 oei_top_1g,period_ns,1
-oei_top_1g,power_mw,220.241
-oei_top_1g,setup_slack_ns,-0.026724
-oei_top_1g,synth_cells,28781
-oei_top_1g,timed_endpoints,45500
+oei_top_1g,power_mw,220.179
+oei_top_1g,setup_slack_ns,-0.014941
+oei_top_1g,synth_cells,28860
+oei_top_1g,timed_endpoints,45570
 oei_top_1g,uops_per_cycle_at_16_tiles,15.1566
-oei_top_1g,wire_length_um,1.75938e+06
+oei_top_1g,wire_length_um,1.7577e+06
 oei_top_eco,bench_boys_latency_max,9
 oei_top_eco,bench_boys_latency_model,9
 oei_top_eco,bench_boys_latency_worst,48
