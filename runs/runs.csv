@@ -96,6 +96,13 @@ oei_top_final_12,top,final,17.7,,,0,0,,,uncommitted on ad071cc,"tiles set the pa
 oei_top_final_13,top,final,24.0,,10.0,0,0,,,a414097 (reduction fault in the netlist),"pad floor with the 20% margin: clk 520.9 to 582.2 ps at SS, 372.1 to 439.1 ps at FF; DEF e826bef6"
 oei_top_final_14,top,final,19.3,,10.0,0,0,,55679,615601d,"reduction fixed: clk 528.8 to 586.2 ps; the pin placer moved rst_n and apb_rst_n to M6, so the abstract was not release 1.2's; DEF 730f202f"
 oei_top_final_15,top,final,22.2,,10.0,0,0,,55839,7101008,"pins from release 1.2's abstract (rebuilt LEF equal): flat clk 524.0 to 582.8 ps at SS (skew 58.8), 373.2 to 447.6 ps at FF (74.4); loop +56.2 ps in every tile; hold +35.6/+10.0 ps; 0 loaded nets without parasitics; SLVT 12.8%; scan shift 24 of 24; DEF 73034086"
+oei_top_1g_7,top,final,-112.3,,-7.1,0,0,,,uncommitted on 42b387b,"release 1.2's flow on tile oei_tile_1g_7 (reduction with the double leading-zero count): flat clk 538.9 to 598.3 ps at SS (over 595), load_data to u_jobctl.state[0]; not kept"
+oei_top_1g_8,top,final,-118.9,,-9.2,0,0,,,uncommitted on ad071cc,pad delay floor at the bare cell delay: clk 535.4 to 595.6 ps; not kept
+oei_top_1g_9,top,final,-74.3,,1.9,0,0,,,uncommitted on ad071cc,"tiles set the clock target: clk 540.4 to 593.1 ps, u_jobctl.state[0]; not kept"
+oei_top_1g_10,top,final,-172.2,,5.8,0,0,,,a414097 (reduction fault in the netlist),"pad floor with the margin: clk 529.9 to 592.0 ps, u_jobctl.overflow and a g_boys_table[0] address; not kept"
+oei_top_1g_11,top,final,-82.2,,3.6,0,0,,,uncommitted on a414097,"no hold buffer on an input port's own net (flow/grade_1g.tcl): clk 534.6 to 591.6 ps, u_jobctl.state[0]; not kept"
+oei_top_1g_12,top,final,-41.0,,-2.3,0,0,,,uncommitted on c6023bf,"reduction fixed, the port rule of _11 in the work tree: clk 534.5 to 588.9 ps; not kept"
+oei_top_1g_13,top,final,-92.3,,-0.5,0,0,,56525,7101008,"pins from the released abstract: clk 534.8 to 589.6 ps at SS, res_ready to u_result.res_data[73]; hold u_load.target[2]; apb_clk skew 86.2 ps; loop +69.4 ps; scan shift 24 of 24; superseded by oei_top_1g_19"
 oei_top_signoff_8,top,signoff,8.3,,24.7,,0,286953,55839,2a0aa31 (layout of oei_top_final_15),"signoff run signoff/oei_top.toml --record -j 6 beside the ECO's and the grade's runs: SIGNOFF PASS, 30 checks; latency 515.9 ps, skew 54.8 ps, IR 1.29% VSS / 0.83% VDD, 192.5 mW, coverage 99.85%/99.86%, uops 15.126 scaled (model); 6,021 s, peak 14.7 GB"
 oei_top_1g_signoff_2,top,signoff,-103.7,-12990,,,,286953,56525,2a0aa31 (layout of oei_top_1g_13),"signoff run signoff/oei_top_1g.toml --record -j 4 with oom_score_adj 1000 beside two top runs, stopped in its DRC check after 20 of 584 windows to free the machine (a first start at -j 3 was ended by the kernel for memory): slack OPEN (setup/func/SS -103.7 ps, res_ready to u_result.res_data[73], 216 of 19,417 ends; 41 of 42 items pass, hold too); lock, rebuilt, size, structure, placement, design, grid, equiv, lvs, crossings, electrical, parasitics, corners, bench, power, rtl and coverage pass; drc, routing, ir, clocks, gatesim, mutants and the goals not finished; no record written"
 oei_top_perf_13,top,eco,13.0,,10.0,0,0,,,615601d,"the ECO's stages on oei_top_final_14: flat clk 524.0 to 594.0 ps at SS; superseded when the top took release 1.2's pins"
