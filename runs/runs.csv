@@ -120,3 +120,4 @@ oei_top_1g_20,top,final,-46.4,,-2.8,0,0,,,uncommitted on 98dcf5a,"the routed ECO
 oei_top_1g_signoff_3,top,signoff,-14.9,-51,7.5,,0,286953,56989,98dcf5a (layout of oei_top_1g_19),"signoff run signoff/oei_top_1g.toml --record -j 10 beside ci_19: SIGNOFF FAIL, 28 passed; levels failed (no run of the grade's tile in this build folder), slack open; same figures as oei_top_1g_signoff_4"
 oei_top_1g_signoff_4,top,signoff,-14.9,-51,7.5,,0,286953,56989,98dcf5a (layout of oei_top_1g_19),"signoff run signoff/oei_top_1g.toml --record -j 12 with oei_tile_1g_signoff_3 (same GDS) in the build folder: SIGNOFF OPEN, 29 passed, slack open (load_data[4] to u_jobctl.state[1], 10 of 19,417 ends); latency 521.7 ps, skew 77.3 ps, IR 1.35%, 220.2 mW, uops 15.157 scaled, Boys latency 9; about 43 minutes"
 ci_20,both,ci,,,,,,,,f2bc1ec,".ci/run in a clean clone with an empty HOME, THREADS=4, with no other run on the machine: 16 of 16 targets passed in 24.5 minutes, over the 20-minute aim (20.4 minutes for ci_18 at 8f95621)"
+ci_21,both,ci,,,,,,,,4e29020,".ci/run in a clean clone with an empty HOME, THREADS=4, with no other run on the machine: 16 of 16 targets passed in 24.9 minutes, over the 20-minute aim"
